@@ -214,7 +214,7 @@ ci-generated:
 	git diff --exit-code --stat -- tests/cases
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/ci/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/function
 
 ci-place: $(PLACE_DB) $(BUILD)/place/placed.png
 

@@ -50,7 +50,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the model's tests, checks that the generated tables and test vectors equal what their generators write, runs `signoff run signoff/pelite_ddc.toml --only lock,design,bench,mutants`, the flow through placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, the floorplan and scan rule check, the cell-list audit, the scan shift simulation through all eight chains, the four-state reset check on the RTL and the placed netlist, and the checks on bad inputs. It ends with a line of the form `N passed, N failed`, and took 12 to 21 minutes in a clean clone, depending on the machine's load.
+It runs the model's tests, checks that the generated tables and test vectors equal what their generators write, runs `signoff run signoff/pelite_ddc.toml --only lock,design,bench,mutants,coverage`, the flow through placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, the floorplan and scan rule check, the cell-list audit, the scan shift simulation through all eight chains, the four-state reset check on the RTL and the placed netlist, and the checks on bad inputs. It ends with a line of the form `N passed, N failed`, and took 12 to 21 minutes in a clean clone, depending on the machine's load.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` (GDS), `make views` (LEF, Liberty and SPEF per corner, netlist, SDC), `make signoff` (every stage, the whole sign-off run and the project's own checks), `make check-floorplan`, `make audit`, `make scan-shift`, `make reset-xcheck`, `make clock-report`, `make test-checks`, `make clean`. A stage is redone when the content of its inputs changes. `build/` holds every result and is not committed.
 

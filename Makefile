@@ -42,6 +42,7 @@ SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 FLOORPLAN_DB := $(BUILD)/floorplan/floorplan.odb
 PLACE_DB := $(BUILD)/place/placed.odb
 CTS_DB := $(BUILD)/cts/cts.odb
+GROUTE_DB := $(BUILD)/groute/groute.odb
 ROUTE_DB := $(BUILD)/route/route.odb
 FINAL_DB := $(BUILD)/final/$(TOP).odb
 FINAL_GDS := $(BUILD)/final/$(TOP).gds
@@ -59,12 +60,13 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 OPENROAD_ROUTE := openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 TOOLS := $(shell yosys -V; openroad -version)
 
-.PHONY: all synth floorplan place cts route final check-floorplan audit test-checks clean FORCE
+.PHONY: all synth floorplan place cts groute route final check-floorplan audit test-checks clean FORCE
 all: place
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DB) $(BUILD)/place/placed.png
 cts: $(CTS_DB)
+groute: $(GROUTE_DB)
 route: $(ROUTE_DB)
 final: $(FINAL_DB) $(FINAL_GDS)
 
@@ -133,7 +135,7 @@ $(BUILD)/place/placed.png: $(PLACE_DB) flow/image.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(BUILD)/place/image.log flow/image.tcl > /dev/null
 
 # CLOCK TREE
-$(BUILD)/cts/inputs.sha256: flow/cts.tcl flow/report.tcl flow/common.tcl flow/settings.tcl $(PLACE_DB) \
+$(BUILD)/cts/inputs.sha256: flow/cts.tcl flow/clock_trunk.tcl flow/report.tcl flow/common.tcl flow/settings.tcl $(PLACE_DB) \
 		constraints/func.sdc constraints/shift.sdc $(RC_SCRIPT) $(LIB_SLOW) $(LIB_FAST) FORCE
 	$(call stamp)
 
@@ -141,8 +143,16 @@ $(CTS_DB): $(BUILD)/cts/inputs.sha256
 	$(call time_log,cts) $(OPENROAD) -log $(BUILD)/cts/cts.log flow/cts.tcl > /dev/null
 	python3 scripts/audit_cells.py --list $(CELL_LIST) $(BUILD)/cts/$(TOP).v | tee $(BUILD)/cts/audit.txt
 
-# ROUTING
-$(BUILD)/route/inputs.sha256: flow/route.tcl flow/report.tcl flow/common.tcl flow/settings.tcl $(CTS_DB) \
+# GLOBAL ROUTING
+$(BUILD)/groute/inputs.sha256: flow/groute.tcl flow/report.tcl flow/common.tcl flow/settings.tcl $(CTS_DB) \
+		constraints/func.sdc $(RC_SCRIPT) $(LIB_SLOW) $(LIB_FAST) FORCE
+	$(call stamp)
+
+$(GROUTE_DB): $(BUILD)/groute/inputs.sha256
+	$(call time_log,groute) $(OPENROAD) -log $(BUILD)/groute/groute.log flow/groute.tcl > /dev/null
+
+# DETAILED ROUTING
+$(BUILD)/route/inputs.sha256: flow/route.tcl flow/report.tcl flow/common.tcl flow/settings.tcl $(GROUTE_DB) \
 		constraints/func.sdc $(RC_SCRIPT) $(LIB_SLOW) $(LIB_FAST) FORCE
 	$(call stamp)
 
@@ -230,7 +240,7 @@ ci-test-scan-shift: test-scan-shift
 ci-test-reset-xcheck: test-reset-xcheck
 
 clean:
-	rm -rf $(BUILD)/cells $(BUILD)/kit $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final
+	rm -rf $(BUILD)/cells $(BUILD)/kit $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/final
 
 # SCAN, RESET AND CLOCK TREE CHECKS
 CHECKS := $(BUILD)/checks

@@ -4,7 +4,7 @@ set out $::env(BUILD)/route
 
 # DESIGN AND CONSTRAINTS
 read_libraries {slow fast}
-read_db $::env(BUILD)/cts/cts.odb
+read_db $::env(BUILD)/groute/groute.odb
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 source $::env(RC_SCRIPT)
@@ -12,39 +12,6 @@ set layers [join $route_layers -]
 set_routing_layers -signal $layers -clock $layers
 apply_cell_list
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-
-# GLOBAL ROUTE
-# The adjustments are set here and not before placement, since the placer
-# reads them too and then packs a flat block until it overflows.
-foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_report_file $out/congestion.rpt -verbose
-step_done global_route
-estimate_parasitics -global_routing
-report_stage $out global_route
-
-# REPAIR ON ROUTED WIRES
-# Wire loads from the routes are larger than the placement estimate, so
-# setup and hold are repaired once more, with the test inputs free as before.
-global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports scan_mode]
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-detailed_placement
-if {[catch { check_placement -verbose } message]} { fail "placement is not legal: $message" }
-global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
-read_constraints constraints/func.sdc
-step_done routed_repair
-
-# ANTENNAS
-# The margin leaves room for the detailed router's detours, which lengthen
-# nets beyond their global routes.
-repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
-if {[catch { check_placement -verbose } message]} { fail "placement is not legal after antenna repair: $message" }
-step_done repair_antennas
 
 # DETAILED ROUTE
 proc route_details {report} {
@@ -57,9 +24,11 @@ set markers [route_details $out/drc.rpt]
 step_done detailed_route
 
 # A diode can only be placed once the router has shown where a net runs
-# long, so the check is repeated after each round of repair.
+# long, so the check is repeated after each round of repair. The SRAM inputs
+# have a gate area of 0.06 um2, and a long net into one can need a diode in
+# each of several rounds.
 set round 0
-while {[set antennas [check_antennas -report_file $out/antenna.rpt]] && $round < 2} {
+while {[set antennas [check_antennas -report_file $out/antenna.rpt]] && $round < $antenna_rounds} {
     incr round
     puts "route: $antennas nets over the antenna ratio, repair round $round"
     repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
@@ -68,7 +37,11 @@ while {[set antennas [check_antennas -report_file $out/antenna.rpt]] && $round <
     step_done antenna_round_$round
 }
 
+write_db $out/detailed.odb
+
 # FILL
+# Fill cells carry no nitride poly cut, so they may abut the tie cells.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 filler_placement $fill_cells
 global_connect
 if {[catch { check_placement -verbose } message]} { fail "placement is not legal after fill: $message" }

@@ -44,18 +44,32 @@ set scan_enable_buffer sky130_fd_sc_hd__buf_4
 # PLACEMENT
 set signal_layers {met1 met4}
 set clock_layers {met3 met4}
-set place_density 0.60
+# At 0.60 the placer packed nearly all logic into the middle channel, and
+# detailed routing did not converge there. 0.40 spreads it into the strips
+# above and below the SRAM rows, and global routing then has no overflow with
+# the reserves below.
+set place_density 0.40
 set setup_margin 0.05
 set max_wns_ns -0.625
 
 # CLOCK TREE
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
-set sink_cluster_size 20
-set sink_cluster_diameter 60
-set balance_buffer sky130_fd_sc_hd__clkbuf_8
-set balance_step_ns 0.2
-set max_balance_buffers 4
+set sink_cluster_size 30
+set sink_cluster_diameter 100
+# The tree builder halves a group while its parts hold 15 sinks or more, so
+# a tap of at most 112 sinks drives no more than eight leaves.
+set tap_group_size 112
+set taps_per_root 4
+set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
+set sram_clock_buffer sky130_fd_sc_hd__clkbuf_8
+set clock_wire_ff_per_um 0.215    ;# met3, as the platform estimates clock wires
+set trunk_pin_pf 0.0075
+set feeder_load_pf 0.45
+set max_feeder_stages 4
+set balance_buffer sky130_fd_sc_hd__clkbuf_4
+set balance_step_ns 0.3
+set max_balance_rounds 3
 set max_insertion_ns 3.5
 set max_skew_ns 0.7
 
@@ -64,12 +78,13 @@ set hold_margin 0.15
 
 # ROUTING
 set route_layers {met1 met4}
-# 0.45 and 0.35 on met1 and met2 left five tiles overflowed in the densest
-# part of the middle channel.
-set layer_adjustments {met1 0.3 met2 0.3 met3 0.1 met4 0.1}
+# Most of met1 goes to cell pins and rails, so the global router is kept off
+# it and off met2, which leaves the detailed router room for pin access.
+set layer_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15}
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
 set antenna_margin 30
+set antenna_rounds 4
 
 # FILL
 set fill_cells {

@@ -1,0 +1,50 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] report.tcl]
+set out $::env(BUILD)/groute
+
+# DESIGN AND CONSTRAINTS
+read_libraries {slow fast}
+read_db $::env(BUILD)/cts/cts.odb
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+source $::env(RC_SCRIPT)
+set layers [join $route_layers -]
+set_routing_layers -signal $layers -clock $layers
+apply_cell_list
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# GLOBAL ROUTE
+# The adjustments are set here and not before placement, since the placer
+# reads them too and then packs a flat block until it overflows.
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $out/congestion.rpt -verbose
+step_done global_route
+estimate_parasitics -global_routing
+report_stage $out global_route
+
+# REPAIR ON ROUTED WIRES
+# Wire loads from the routes are larger than the placement estimate, so
+# setup and hold are repaired once more, with the test inputs free as before.
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+detailed_placement
+if {[catch { check_placement -verbose } message]} { fail "placement is not legal: $message" }
+global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
+read_constraints constraints/func.sdc
+step_done routed_repair
+
+# ANTENNAS
+# The margin leaves room for the detailed router's detours, which lengthen
+# nets beyond their global routes.
+repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+if {[catch { check_placement -verbose } message]} { fail "placement is not legal after antenna repair: $message" }
+step_done repair_antennas
+
+# RESULTS
+write_db $out/groute.odb

@@ -152,7 +152,7 @@ $(GROUTE_DB): $(BUILD)/groute/inputs.sha256
 	$(call time_log,groute) $(OPENROAD) -log $(BUILD)/groute/groute.log flow/groute.tcl > /dev/null
 
 # DETAILED ROUTING
-$(BUILD)/route/inputs.sha256: flow/route.tcl flow/report.tcl flow/common.tcl flow/settings.tcl $(GROUTE_DB) \
+$(BUILD)/route/inputs.sha256: flow/route.tcl flow/common.tcl flow/settings.tcl $(GROUTE_DB) \
 		constraints/func.sdc $(RC_SCRIPT) $(LIB_SLOW) $(LIB_FAST) FORCE
 	$(call stamp)
 

@@ -80,6 +80,37 @@ lassign [center [[$block findBTerm clk_samp] getBBox]] pin_x pin_y
 set pin_x [microns [expr {min(max($pin_x, [$core xMin]), [$core xMax])}]]
 set pin_y [microns [expr {min(max($pin_y, [$core yMin]), [$core yMax])}]]
 
+# SRAM rows split the die into a south strip, the middle channel and a north
+# strip. A clock net with sinks on both sides of a row has to find its way
+# round the macros on met1 to met3 or over them on met4, and the global
+# router then detours it by millimetres (one tree net of 11 flops in the
+# north strip, driven from the channel, came to 1.07 pF against 0.13 pF
+# estimated). Sinks are therefore grouped by zone before they are split.
+set row_edges {}
+foreach inst [sram_instances] {
+    set box [$inst getBBox]
+    set half [expr {[lindex [center $box] 1] < [lindex [center $core] 1] ? "south" : "north"}]
+    dict lappend row_edges ${half}_bottom [microns [$box yMin]]
+    dict lappend row_edges ${half}_top [microns [$box yMax]]
+}
+set south_bottom [tcl::mathfunc::min {*}[dict get $row_edges south_bottom]]
+set north_top [tcl::mathfunc::max {*}[dict get $row_edges north_top]]
+
+proc zone_of {inst} {
+    set x [microns [lindex [$inst getLocation] 0]]
+    set y [microns [lindex [$inst getLocation] 1]]
+    if {$x < $::strip_right} { return west }
+    if {$y < $::south_bottom} { return south }
+    if {$y > $::north_top} { return north }
+    return middle
+}
+
+proc by_zone {iterms} {
+    set zones {}
+    foreach iterm $iterms { dict lappend zones [zone_of [$iterm getInst]] $iterm }
+    return $zones
+}
+
 # The west strip is the front end. Elsewhere a branch belongs to the column
 # nearest to it.
 proc region_of {x} {
@@ -132,11 +163,13 @@ foreach iterm [$port_net getITerms] {
 
 set branches {}
 dict for {unit loads} $unit_loads {
-    set part 0
-    foreach group [partition $loads $tap_group_size] {
-        set location [free_spot {*}[centroid [lmap iterm $group { $iterm getInst }]]]
-        dict set branches tap_${unit}_$part [list tap $location $group]
-        incr part
+    dict for {zone zone_loads} [by_zone $loads] {
+        set part 0
+        foreach group [partition $zone_loads $tap_group_size] {
+            set location [free_spot {*}[centroid [lmap iterm $group { $iterm getInst }]]]
+            dict set branches tap_${unit}_${zone}_$part [list tap $location $group]
+            incr part
+        }
     }
 }
 
@@ -311,24 +344,28 @@ dict for {name branch} $branches {
             foreach iterm [$gated_net getITerms] {
                 if {[$iterm isInputSignal]} { lappend flops $iterm }
             }
-            if {[llength $flops] <= $tap_group_size} {
+            set zones [by_zone $flops]
+            if {[llength $flops] <= $tap_group_size && [dict size $zones] == 1} {
                 lappend tree_nets [$gated_net getName]
                 continue
             }
-            # A large gated group gets buffers beside its gate, each of which
-            # drives the taps of a share of the group's parts.
+            # A large gated group, or one that spans zones, gets buffers
+            # beside its gate, each of which drives the taps of a share of
+            # the group's parts within one zone.
             set gate_name [string map {. _} $name]
             set root 0
             set part 0
-            foreach share [partition $flops [expr {$tap_group_size * $taps_per_root}]] {
-                set gate_net [add_clock_buffer clk_samp_${gate_name}_root$root $trunk_buffer $gated_net {} {*}$location]
-                incr root
-                foreach group [partition $share $tap_group_size] {
-                    set tap_name clk_samp_${gate_name}_tap$part
-                    set tap_location [free_spot {*}[centroid [lmap iterm $group { $iterm getInst }]]]
-                    lappend tree_nets [[add_clock_buffer $tap_name $trunk_buffer $gate_net $group {*}$tap_location] getName]
-                    lappend tap_insts [$block findInst $tap_name]
-                    incr part
+            dict for {zone zone_flops} $zones {
+                foreach share [partition $zone_flops [expr {$tap_group_size * $taps_per_root}]] {
+                    set gate_net [add_clock_buffer clk_samp_${gate_name}_root$root $trunk_buffer $gated_net {} {*}$location]
+                    incr root
+                    foreach group [partition $share $tap_group_size] {
+                        set tap_name clk_samp_${gate_name}_tap$part
+                        set tap_location [free_spot {*}[centroid [lmap iterm $group { $iterm getInst }]]]
+                        lappend tree_nets [[add_clock_buffer $tap_name $trunk_buffer $gate_net $group {*}$tap_location] getName]
+                        lappend tap_insts [$block findInst $tap_name]
+                        incr part
+                    }
                 }
             }
         }
@@ -365,8 +402,9 @@ foreach tap $tap_insts {
         if {[$iterm isInputSignal]} { lappend loads $iterm }
     }
     if {[llength $loads] != 1} continue
-    set feed [[$tap findITerm A] getNet]
     set root_input [lindex $loads 0]
+    if {[[[$root_input getInst] getMaster] getName] ni $clock_buffers} continue
+    set feed [[$tap findITerm A] getNet]
     set index [lsearch -exact $branch_insts $tap]
     odb::dbInst_destroy $tap
     odb::dbNet_destroy $net

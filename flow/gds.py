@@ -45,14 +45,16 @@ def technology(template, properties, lefs, folder):
 
 def routing_cuts(layout, top, number, datatype):
     """Cuts in the top cell and in the via cells that it places."""
-    index = layout.find_layer(number, datatype)
-    if index is None:
-        return 0
-    count = top.shapes(index).size()
-    for instance in top.each_inst():
-        cell = layout.cell(instance.cell_index)
-        if cell.name.startswith("VIA_"):
-            count += cell.shapes(index).size() * instance.cell_inst.size()
+    # Layers read from DEF carry names as well, which find_layer would not match.
+    indexes = [index for index in layout.layer_indexes()
+               if layout.get_info(index).layer == number and layout.get_info(index).datatype == datatype]
+    count = 0
+    for index in indexes:
+        count += top.shapes(index).size()
+        for instance in top.each_inst():
+            cell = layout.cell(instance.cell_index)
+            if cell.name.startswith("VIA_"):
+                count += cell.shapes(index).size() * instance.cell_inst.size()
     return count
 
 
@@ -101,12 +103,20 @@ def main():
         failed = True
 
     # SIGNAL VIAS
-    # The DEF is read once more without its signal routing, and the cuts of
+    # The DEF is read once more with an empty NETS section, and the cuts of
     # the supply grid are subtracted. Vias inside the cells don't count.
-    supplies = tech.load_layout_options.dup()
-    supplies.lefdef_config.produce_routing = False
+    # (produce_routing off still reads the signal nets' vias.)
+    with open(arguments.def_file) as handle:
+        text = handle.read()
+    start = re.search(r"^NETS \d+ ;$", text, re.M)
+    end = re.search(r"^END NETS$", text, re.M)
+    if not start or not end:
+        sys.exit(f"gds: no NETS section in {arguments.def_file}")
+    grid_def = os.path.join(folder, "supplies_only.def")
+    with open(grid_def, "w") as handle:
+        handle.write(text[:start.start()] + "NETS 0 ;\n" + text[end.start():])
     grid = db.Layout()
-    grid.read(arguments.def_file, supplies)
+    grid.read(grid_def, tech.load_layout_options)
     for name, (number, datatype) in VIA_LAYERS.items():
         count = routing_cuts(streamed, streamed_top, number, datatype) - \
             routing_cuts(grid, grid.cell(arguments.top), number, datatype)

@@ -279,6 +279,41 @@ The first synthesis, at ``TAPS`` = 48, gave 45,918 cells. ``TAPS`` moves the siz
 
 The decimator alone, synthesized with the same recipe, has 6,428, 9,170, 8,606 and 11,455 cells at 32, 40, 48 and 56 taps, so 32 taps is the setting nearest 40,000. With it ``make synth`` gives 40,488 cells flat (319,105 um2 of standard cells), and the planned size of 40,000 stands. The units' counts before flattening add up to 43,604, because flattening merges logic across the unit boundaries. The corrector is the unit that grew against its estimate of 8,000 (15,150 cells): its two complex products are Booth arrays with kept prefix adders, because the mapper turns plain adders into ripple chains that miss the cycle.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 53c95b4, the last change to ``rtl/`` and ``design.json``. The runs since (clock tree, routing, gate-level bench, equivalence, structure and crossings on the layout's netlists) have asked for no RTL change. A later change needs a reason from a report, a review or a failing test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - synthesized cells
+     - 40,488 (40,481 standard cells and 7 SRAMs)
+     - ``make synth``
+   * - standard-cell area at synthesis
+     - 319,105 um2
+     - ``make synth``
+   * - standard-cell area with scan flops, at the floorplan
+     - 351,448 um2
+     - ``make floorplan``
+   * - macro area
+     - 1,334,988 um2 (7 x 479.78 x 397.5 um)
+     - SRAM LEF
+   * - die
+     - 2,390.84 x 1,600.32 um, 3,826,109 um2
+     - ``make floorplan``
+   * - core
+     - 2,370.38 x 1,577.60 um, 3,739,511 um2
+     - ``make floorplan``
+   * - starting utilization
+     - 46.1% (standard cells, taps and macros over the core)
+     - ``make floorplan``
+
+The die is 3:2 (1.494) and sized from the synthesized area at 46% starting utilization, rounded to the placement sites and rows.
+
 Test
 ----
 

@@ -9,8 +9,7 @@ set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 source $::env(RC_SCRIPT)
 set layers [join $route_layers -]
-# Clock nets stay on met3 and met4, the layers the tree was built and timed
-# for. On met1 and met2 the trunk's long nets gave 4.7 ns of insertion at ss.
+# Clock nets stay on met3 and met4, the layers the tree was built and timed for.
 set_routing_layers -signal $layers -clock [join $clock_layers -]
 apply_cell_list
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -350,9 +350,12 @@ signoff: final views
 	grep -q 'SIGNOFF PASS' $(BUILD)/signoff.txt
 
 signoff-checks:
+	@failed=0; \
 	python3 scripts/audit_cells.py --list $(CELL_LIST) $(SYNTH_NETLIST) $(BUILD)/floorplan/$(TOP).v \
-		$(BUILD)/place/$(TOP).v $(BUILD)/cts/$(TOP).v $(BUILD)/final/$(TOP).v
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/final/$(TOP).v
-	$(MAKE) --no-print-directory reset-xcheck XCHECK_NETLIST=$(BUILD)/final/$(TOP).v
-	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(FINAL_DB)
-	CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/check_floorplan.tcl
+		$(BUILD)/place/$(TOP).v $(BUILD)/cts/$(TOP).v $(BUILD)/route/$(TOP).v $(BUILD)/final/$(TOP).v || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/final/$(TOP).v || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory reset-xcheck XCHECK_NETLIST=$(BUILD)/final/$(TOP).v || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(FINAL_DB) || failed=$$((failed + 1)); \
+	CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/check_floorplan.tcl || failed=$$((failed + 1)); \
+	echo "signoff-checks: $$failed failed"; \
+	test $$failed -eq 0

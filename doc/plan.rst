@@ -246,7 +246,7 @@ Utilization counts standard cells, taps and macros over the core. The SRAMs take
 * Each engine's logic sits in the channels of its own column. The register port pins and the ``clk_cfg`` logic sit on the north edge above column 2, next to the coefficient SRAMs.
 * Pins: ADC bus and ``clk_samp`` at the west end of the south edge, outputs on the east edge, register port on the north edge, test pins on the west edge.
 * Power: met1 rails, met4 vertical straps and met5 horizontal straps, which are the block's supply pins for the chip's met5. Over the SRAMs the met5 straps land on the SRAMs' met4 rings. Signals use met1 to met4 only.
-* Clock: the root at the south-west corner drives a trunk of clock buffers along the west strip and the middle channel, with one tap per column and one for the front end. The tree builder builds below the taps.
+* Clock: the root at the south-west corner drives a trunk of clock buffers along the west strip and the middle channel, with one feeder per column and one for the front end, and taps by unit below them. Sinks are grouped by zone (west strip, south strip, middle channel, north strip) before they are split into taps, so that no tree net has sinks on both sides of an SRAM row. The tree builder builds below the taps, and each SRAM clock pin has a buffer of its own at the macro's edge.
 
 Size
 ----

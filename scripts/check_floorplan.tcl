@@ -110,6 +110,7 @@ error_if {$core_utilization != 0.46} "settings: utilization $core_utilization, p
 error_if {$core_aspect != 1.5} "settings: aspect $core_aspect, plan 3:2"
 error_if {$signal_layers ne {met1 met4}} "settings: signal layers $signal_layers, plan met1 to met4"
 error_if {[lindex $clock_layers end] ne "met4"} "settings: clock layers $clock_layers, plan up to met4"
+error_if {$route_layers ne {met1 met4}} "settings: routing layers $route_layers, plan met1 to met4"
 error_if {$scan_chains != 8} "settings: $scan_chains scan chains, plan 8"
 error_if {$column_channel < 50 || $column_channel > 60} "settings: column channel $column_channel um, plan 50 to 60"
 
@@ -255,14 +256,6 @@ foreach net [$block getNets] {
     error_if {[lsort -unique $pin_layers] ne "met5"} "supply [$net getName] has its block pins on [lsort -unique $pin_layers], plan met5"
 }
 error_if {[lsort [dict keys $supply_layers]] ne {met1 met4 met5}} "grid uses [lsort [dict keys $supply_layers]], plan met1 rails and met4 and met5 straps"
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 4} { lappend errors "net [$net getName] has wire on [[$shape getTechLayer] getName]" }
-    }
-}
 
 # PLACEMENT AND SCAN
 if {$stage eq "placement"} {

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below was made with ``make`` from the committed scripts, at 4 OpenROAD threads. Setup slack is at ss_100C_1v60 with 5% derates (10% on the SRAMs) and 375 ps of uncertainty, with ideal clocks before the tree and propagated clocks after it. Hold is judged only after the tree.
+Every run below was made with ``make`` from the committed scripts, at 4 OpenROAD threads (8 for detailed routing), except r05 and r07, which ran on scratch copies. Setup slack is at ss_100C_1v60 with 5% derates (10% on the SRAMs) and 375 ps of uncertainty, with ideal clocks before the tree and propagated clocks after it. Hold is judged only after the tree.
 
 .. list-table::
    :header-rows: 1
@@ -52,5 +52,32 @@ Every run below was made with ``make`` from the committed scripts, at 4 OpenROAD
      - not run
      - not run
      - 606 hold buffers
+   * - r07
+     - ``TAPS`` = 32, 6c81add flow on a scratch copy
+     - detailed route, with the r04 clock tree
+     - not judged (tree builder's clock)
+     - not judged
+     - not judged
+     - 0
+     - 0 router markers, 2 antenna nets after four rounds; signoff drc and lvs pass
+     - placement density 0.40
+   * - r08
+     - ``TAPS`` = 32, c130553
+     - clock tree, global route
+     - +0.577 after the tree, -0.010 at global route
+     - 0
+     - +0.134 at ff after the tree, +0.066 at global route
+     - 0 (with zones)
+     - not run
+     - 47.6% after the tree
+   * - r09
+     - ``TAPS`` = 32, 12ebbb0
+     - GDS, whole sign-off run
+     - -0.732 (2 endpoints)
+     - -1.261
+     - met in both modes at every corner; removal -0.611 in ``shift``
+     - 0
+     - router 0, antenna 1, drc 1 (npc.2), lvs clean
+     - 431,709 um2 of cells, 2.28 m of wire, 113.15 mW
 
-Records: r01 (first synthesis and the choice of ``TAPS``), r02 (placement on the designed floorplan), r03 (mutants and the tests that answered them), r04 (first clock tree and routing pass), r05 (designed clock trunk, first attempt), r06 (logic checks on the clock-tree netlist).
+Records: r01 (first synthesis and the choice of ``TAPS``), r02 (placement on the designed floorplan), r03 (mutants and the tests that answered them), r04 (first clock tree and routing pass), r05 (designed clock trunk, first attempt), r06 (logic checks on the clock-tree netlist), r07 (spread placement and the first converged detailed route), r08 (designed clock trunk in the flow), r09 (first routed GDS and the whole sign-off run).

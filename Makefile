@@ -105,7 +105,7 @@ $(SRAM_LIB): $(KIT)/inputs.sha256
 	! grep -q 'max_transition *: *0\.04' $@
 
 # SYNTHESIS
-$(BUILD)/synth/inputs.sha256: flow/synth.tcl flow/settings.tcl $(DESIGN_JSON) $(RTL_FILES) $(RTL_HEADERS) \
+$(BUILD)/synth/inputs.sha256: flow/synth.tcl flow/settings/synth.tcl $(DESIGN_JSON) $(RTL_FILES) $(RTL_HEADERS) \
 		$(CELL_LIST) $(SRAM_LIB) $(LIB_SLOW) FORCE
 	$(call stamp,$(SYNTH_RECIPE))
 
@@ -114,7 +114,7 @@ $(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha256
 	python3 scripts/audit_cells.py --list $(CELL_LIST) $@ | tee $(BUILD)/synth/audit.txt
 
 # FLOORPLAN
-$(BUILD)/floorplan/inputs.sha256: flow/floorplan.tcl flow/common.tcl flow/settings.tcl $(SYNTH_NETLIST) \
+$(BUILD)/floorplan/inputs.sha256: flow/floorplan.tcl flow/common.tcl flow/settings/floorplan.tcl $(SYNTH_NETLIST) \
 		$(CELL_LIST) $(SRAM_LEF) $(SRAM_LIB) $(TECH_LEF) $(CELL_LEF) $(TRACKS_SCRIPT) $(LIB_SLOW) FORCE
 	$(call stamp)
 
@@ -123,7 +123,7 @@ $(FLOORPLAN_DB): $(BUILD)/floorplan/inputs.sha256
 	python3 scripts/audit_cells.py --list $(CELL_LIST) $(BUILD)/floorplan/$(TOP).v | tee $(BUILD)/floorplan/audit.txt
 
 # PLACEMENT
-$(BUILD)/place/inputs.sha256: flow/place.tcl flow/scan_chains.tcl flow/common.tcl flow/settings.tcl $(FLOORPLAN_DB) \
+$(BUILD)/place/inputs.sha256: flow/place.tcl flow/scan_chains.tcl flow/common.tcl flow/settings/floorplan.tcl flow/settings/place.tcl $(FLOORPLAN_DB) \
 		constraints/func.sdc constraints/shift.sdc $(RC_SCRIPT) $(LIB_SLOW) $(LIB_FAST) FORCE
 	$(call stamp)
 
@@ -135,7 +135,8 @@ $(BUILD)/place/placed.png: $(PLACE_DB) flow/image.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(BUILD)/place/image.log flow/image.tcl > /dev/null
 
 # CLOCK TREE
-$(BUILD)/cts/inputs.sha256: flow/cts.tcl flow/clock_trunk.tcl flow/report.tcl flow/common.tcl flow/settings.tcl $(PLACE_DB) \
+$(BUILD)/cts/inputs.sha256: flow/cts.tcl flow/clock_trunk.tcl flow/report.tcl flow/common.tcl \
+		flow/settings/floorplan.tcl flow/settings/place.tcl flow/settings/cts.tcl $(PLACE_DB) \
 		constraints/func.sdc constraints/shift.sdc $(RC_SCRIPT) $(LIB_SLOW) $(LIB_FAST) FORCE
 	$(call stamp)
 
@@ -144,7 +145,8 @@ $(CTS_DB): $(BUILD)/cts/inputs.sha256
 	python3 scripts/audit_cells.py --list $(CELL_LIST) $(BUILD)/cts/$(TOP).v | tee $(BUILD)/cts/audit.txt
 
 # GLOBAL ROUTING
-$(BUILD)/groute/inputs.sha256: flow/groute.tcl flow/report.tcl flow/common.tcl flow/settings.tcl $(CTS_DB) \
+$(BUILD)/groute/inputs.sha256: flow/groute.tcl flow/report.tcl flow/common.tcl \
+		flow/settings/floorplan.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl $(CTS_DB) \
 		constraints/func.sdc $(RC_SCRIPT) $(LIB_SLOW) $(LIB_FAST) FORCE
 	$(call stamp)
 
@@ -152,7 +154,7 @@ $(GROUTE_DB): $(BUILD)/groute/inputs.sha256
 	$(call time_log,groute) $(OPENROAD) -log $(BUILD)/groute/groute.log flow/groute.tcl > /dev/null
 
 # DETAILED ROUTING
-$(BUILD)/route/inputs.sha256: flow/route.tcl flow/common.tcl flow/settings.tcl $(GROUTE_DB) \
+$(BUILD)/route/inputs.sha256: flow/route.tcl flow/common.tcl flow/settings/floorplan.tcl flow/settings/route.tcl $(GROUTE_DB) \
 		constraints/func.sdc $(RC_SCRIPT) $(LIB_SLOW) $(LIB_FAST) FORCE
 	$(call stamp)
 
@@ -161,7 +163,7 @@ $(ROUTE_DB): $(BUILD)/route/inputs.sha256
 	python3 scripts/audit_cells.py --list $(CELL_LIST) $(BUILD)/route/$(TOP).v | tee $(BUILD)/route/audit.txt
 
 # FINAL RESULTS
-$(BUILD)/final/inputs.sha256: flow/final.tcl flow/report.tcl flow/common.tcl flow/settings.tcl $(ROUTE_DB) \
+$(BUILD)/final/inputs.sha256: flow/final.tcl flow/report.tcl flow/common.tcl flow/settings/cts.tcl $(ROUTE_DB) \
 		constraints/func.sdc $(RCX_RULES) $(LIB_SLOW) $(LIB_FAST) FORCE
 	$(call stamp)
 

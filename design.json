@@ -78,7 +78,7 @@
   ],
   "platform": "sky130hd",
   "flow": {
-    "config": "flow/settings.tcl",
+    "config": "flow/settings/floorplan.tcl",
     "sdc": [
       "constraints/func.sdc"
     ]

@@ -1,4 +1,11 @@
-source [file join [file dirname [info script]] settings.tcl]
+# Each stage reads the settings of its own and earlier stages, so that a
+# change reruns only the stages that read it.
+proc use_settings {args} {
+    foreach stage $args {
+        uplevel #0 [list source [file join $::flow_folder settings $stage.tcl]]
+    }
+}
+set flow_folder [file dirname [info script]]
 set_thread_count $::env(THREADS)
 
 set step_start [clock seconds]

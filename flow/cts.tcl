@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+use_settings floorplan place cts
 source [file join [file dirname [info script]] report.tcl]
 set out $::env(BUILD)/cts
 

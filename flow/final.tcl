@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+use_settings cts
 source [file join [file dirname [info script]] report.tcl]
 set out $::env(BUILD)/final
 set top $::env(TOP)

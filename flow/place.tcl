@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+use_settings floorplan place
 set out $::env(BUILD)/place
 
 # DESIGN AND CONSTRAINTS

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+use_settings floorplan route
 set out $::env(BUILD)/route
 
 # DESIGN AND CONSTRAINTS

@@ -1,6 +1,6 @@
 yosys -import
 package require json
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] settings synth.tcl]
 
 set top $::env(TOP)
 set out $::env(BUILD)/synth

@@ -1,4 +1,5 @@
-source flow/settings.tcl
+source flow/settings/floorplan.tcl
+source flow/settings/place.tcl
 
 set errors {}
 proc error_if {condition message} {

@@ -85,3 +85,10 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_frame_cycles"
 max = 1536
+
+# OUTLINE
+# Frozen at RTL freeze: 2,390.84 x 1,600.32 um, 3:2, 46% starting utilization.
+
+[[goal]]
+figure = "die_area_um2"
+max = 3826200

@@ -44,6 +44,7 @@ PLACE_DB := $(BUILD)/place/placed.odb
 CTS_DB := $(BUILD)/cts/cts.odb
 GROUTE_DB := $(BUILD)/groute/groute.odb
 ROUTE_DB := $(BUILD)/route/route.odb
+ECO_DB := $(BUILD)/eco/eco.odb
 FINAL_DB := $(BUILD)/final/$(TOP).odb
 FINAL_GDS := $(BUILD)/final/$(TOP).gds
 
@@ -60,7 +61,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 OPENROAD_ROUTE := openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 TOOLS := $(shell yosys -V; openroad -version)
 
-.PHONY: all synth floorplan place cts groute route final check-floorplan audit test-checks clean FORCE
+.PHONY: all synth floorplan place cts groute route eco final check-floorplan audit test-checks clean FORCE
 all: place
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -68,6 +69,7 @@ place: $(PLACE_DB) $(BUILD)/place/placed.png
 cts: $(CTS_DB)
 groute: $(GROUTE_DB)
 route: $(ROUTE_DB)
+eco: $(ECO_DB)
 final: $(FINAL_DB) $(FINAL_GDS)
 
 # A stage reruns when the content of its inputs changes. Each stamp holds the
@@ -123,7 +125,7 @@ $(FLOORPLAN_DB): $(BUILD)/floorplan/inputs.sha256
 	python3 scripts/audit_cells.py --list $(CELL_LIST) $(BUILD)/floorplan/$(TOP).v | tee $(BUILD)/floorplan/audit.txt
 
 # PLACEMENT
-$(BUILD)/place/inputs.sha256: flow/place.tcl flow/scan_chains.tcl flow/common.tcl flow/settings/floorplan.tcl flow/settings/place.tcl $(FLOORPLAN_DB) \
+$(BUILD)/place/inputs.sha256: flow/place.tcl flow/sram_registers.tcl flow/scan_chains.tcl flow/common.tcl flow/settings/floorplan.tcl flow/settings/place.tcl $(FLOORPLAN_DB) \
 		constraints/func.sdc constraints/shift.sdc $(RC_SCRIPT) $(LIB_SLOW) $(LIB_FAST) FORCE
 	$(call stamp)
 
@@ -162,8 +164,35 @@ $(ROUTE_DB): $(BUILD)/route/inputs.sha256
 	THREADS=$(ROUTE_THREADS) $(call time_log,route) $(OPENROAD_ROUTE) -log $(BUILD)/route/route.log flow/route.tcl > /dev/null
 	python3 scripts/audit_cells.py --list $(CELL_LIST) $(BUILD)/route/$(TOP).v | tee $(BUILD)/route/audit.txt
 
+# ECO
+# Repair on the routed wires, first with the functional constraints and then
+# with the shift ones, each followed by an incremental route.
+ECO_SETTINGS := $(addprefix flow/settings/,floorplan.tcl place.tcl cts.tcl route.tcl eco.tcl)
+$(BUILD)/eco/inputs.sha256: flow/eco.tcl flow/eco_extract.tcl flow/common.tcl $(ECO_SETTINGS) $(ROUTE_DB) \
+		constraints/func.sdc constraints/shift.sdc $(RC_SCRIPT) $(LIB_SLOW) $(LIB_TYPICAL) $(LIB_FAST) FORCE
+	$(call stamp)
+
+$(ECO_DB): $(BUILD)/eco/inputs.sha256
+	input=$(ROUTE_DB); \
+	for mode in func shift; do \
+		output=$(BUILD)/eco/$$mode.odb; \
+		ECO_MODE=$$mode EXTRACT_DB=$$input EXTRACT_NAME=$${mode}_before \
+			$(OPENROAD) -log $(BUILD)/eco/$${mode}_before.log flow/eco_extract.tcl > /dev/null || exit 1; \
+		ECO_MODE=$$mode ECO_INPUT=$$input ECO_OUTPUT=$$output THREADS=$(ROUTE_THREADS) \
+			$(OPENROAD_ROUTE) -log $(BUILD)/eco/$$mode.log flow/eco.tcl > /dev/null || exit 1; \
+		ECO_MODE=$$mode EXTRACT_DB=$$output EXTRACT_NAME=$${mode}_after \
+			$(OPENROAD) -log $(BUILD)/eco/$${mode}_after.log flow/eco_extract.tcl > /dev/null || exit 1; \
+		input=$$output; \
+	done
+	ECO_MODE=func EXTRACT_DB=$(BUILD)/eco/shift.odb EXTRACT_NAME=func_final \
+		$(OPENROAD) -log $(BUILD)/eco/func_final.log flow/eco_extract.tcl > /dev/null
+	cp $(BUILD)/eco/shift.odb $@
+	cat $(BUILD)/eco/func_repair.rpt $(BUILD)/eco/func_after.rpt $(BUILD)/eco/shift_repair.rpt $(BUILD)/eco/shift_after.rpt \
+		$(BUILD)/eco/func_final.rpt > $(BUILD)/eco/summary.rpt
+	python3 scripts/audit_cells.py --list $(CELL_LIST) $(BUILD)/eco/func.v $(BUILD)/eco/shift.v | tee $(BUILD)/eco/audit.txt
+
 # FINAL RESULTS
-$(BUILD)/final/inputs.sha256: flow/final.tcl flow/report.tcl flow/common.tcl flow/settings/cts.tcl $(ROUTE_DB) \
+$(BUILD)/final/inputs.sha256: flow/final.tcl flow/report.tcl flow/common.tcl flow/settings/cts.tcl $(ECO_DB) \
 		constraints/func.sdc $(RCX_RULES) $(LIB_SLOW) $(LIB_FAST) FORCE
 	$(call stamp)
 
@@ -242,7 +271,8 @@ ci-test-scan-shift: test-scan-shift
 ci-test-reset-xcheck: test-reset-xcheck
 
 clean:
-	rm -rf $(BUILD)/cells $(BUILD)/kit $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/groute $(BUILD)/route $(BUILD)/final
+	rm -rf $(BUILD)/cells $(BUILD)/kit $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/groute $(BUILD)/route \
+		$(BUILD)/eco $(BUILD)/final
 
 # SCAN, RESET AND CLOCK TREE CHECKS
 CHECKS := $(BUILD)/checks
@@ -354,7 +384,8 @@ signoff: final views
 signoff-checks:
 	@failed=0; \
 	python3 scripts/audit_cells.py --list $(CELL_LIST) $(SYNTH_NETLIST) $(BUILD)/floorplan/$(TOP).v \
-		$(BUILD)/place/$(TOP).v $(BUILD)/cts/$(TOP).v $(BUILD)/route/$(TOP).v $(BUILD)/final/$(TOP).v || failed=$$((failed + 1)); \
+		$(BUILD)/place/$(TOP).v $(BUILD)/cts/$(TOP).v $(BUILD)/route/$(TOP).v $(BUILD)/eco/func.v $(BUILD)/eco/shift.v \
+		$(BUILD)/final/$(TOP).v || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/final/$(TOP).v || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory reset-xcheck XCHECK_NETLIST=$(BUILD)/final/$(TOP).v || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(FINAL_DB) || failed=$$((failed + 1)); \

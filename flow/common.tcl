@@ -106,3 +106,17 @@ proc utilization {} {
     set core [$block getCoreArea]
     return [expr {double($area) / ([$core dx] * [$core dy])}]
 }
+
+# The clock trunk names each buffer's output net after the buffer, and the
+# SPEF and Verilog readers reject a net and an instance of one name in one scope.
+proc rename_clashing_nets {} {
+    set block [ord::get_db_block]
+    set renamed 0
+    foreach net [$block getNets] {
+        if {[$block findInst [$net getName]] ne "NULL"} {
+            $net rename "[$net getName]_clock"
+            incr renamed
+        }
+    }
+    return $renamed
+}

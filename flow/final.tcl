@@ -6,24 +6,15 @@ set top $::env(TOP)
 
 # DESIGN AND CONSTRAINTS
 read_libraries {slow fast}
-read_db $::env(BUILD)/route/route.odb
+read_db $::env(BUILD)/eco/eco.odb
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 check_macros
 check_supplies
 
 # NET NAMES
-# The clock trunk names each buffer's output net after the buffer, and a
-# Verilog reader rejects a net and an instance of one name in one scope.
 set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-        $net rename "[$net getName]_clock"
-        incr renamed
-    }
-}
-puts "final: $renamed nets renamed apart from their instances"
+puts "final: [rename_clashing_nets] nets renamed apart from their instances"
 
 # RESULTS
 # The database and the DEF are written before extraction, which drops the

@@ -25,7 +25,11 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # with no names, remove_buffers strips every buffer, so it has no place once
 # a clock tree exists.
 remove_buffers
+source [file join [file dirname [info script]] sram_registers.tcl]
 global_placement -timing_driven -density $place_density
+foreach name [dict keys $anchored] {
+    [$block findInst $name] setPlacementStatus PLACED
+}
 step_done global_placement
 
 # SCAN CHAINS
@@ -41,9 +45,40 @@ repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
 # PORT BUFFERS
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 
+# SRAM INPUT BUFFERS
+# Every SRAM input that is not tied gets a buffer beside the pin. A long wire
+# then ends on the buffer's gate, four times the SRAM pin's, which keeps the
+# antenna ratio and the slew at the pin down.
+set sram_buffers 0
+foreach macro [sram_instances] {
+    set macro_box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} continue
+        set pin [[$iterm getMTerm] getName]
+        if {[string match clk* $pin]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[$driver getInst] getMaster] eq [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]} continue
+        lassign [pin_edge $macro_box [$iterm getBBox]] edge x y
+        set offset [expr {$halo + $row_height}]
+        switch $edge {
+            south { set y [expr {[$macro_box yMin] - $offset}] }
+            north { set y [expr {[$macro_box yMax] + $offset}] }
+            west { set x [expr {[$macro_box xMin] - $offset}] }
+            east { set x [expr {[$macro_box xMax] + $offset}] }
+        }
+        set name [$macro getName]/$pin
+        set inserted [insert_buffer -buffer_cell $sram_input_buffer -load_pins [get_pins $name] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name sram_input -net_name sram_input]
+        set_dont_touch $inserted
+        incr sram_buffers
+    }
+}
+puts "sram registers: $sram_buffers SRAM inputs buffered beside their pins"
+
 # REPAIR
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_um
 step_done repair_design
 repair_timing -setup -setup_margin $setup_margin
 step_done repair_timing
@@ -59,7 +94,7 @@ step_done detailed_placement
 # now with the test inputs held as in functional operation.
 read_constraints constraints/func.sdc
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_um
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 if {[catch { check_placement -verbose } message]} { fail "placement is not legal: $message" }

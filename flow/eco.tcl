@@ -1,0 +1,167 @@
+source [file join [file dirname [info script]] common.tcl]
+use_settings floorplan place cts route eco
+set out $::env(BUILD)/eco
+set mode $::env(ECO_MODE)
+
+# DESIGN AND CONSTRAINTS
+# Each mode is repaired in a session of its own, because the functional
+# constraints' false hold paths would stay in force under the shift ones.
+read_libraries {slow typical fast}
+read_db $::env(ECO_INPUT)
+set ::clock_tree_built 1
+read_constraints constraints/$mode.sdc
+source $::env(RC_SCRIPT)
+set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
+apply_cell_list
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set block [ord::get_db_block]
+puts "eco: [rename_clashing_nets] nets renamed apart from their instances"
+
+# PARASITICS
+# Extraction drops the router's patches from the database in memory, so the
+# wires are extracted in a session of their own and read here.
+dict for {corner rules} $eco_rc_rules {
+    read_spef -corner $corner $out/${mode}_before.$corner.spef
+}
+set summary [split [string trim [read [open $out/${mode}_before.rpt]]] \n]
+
+# PLACEMENT BEFORE REPAIR
+# Only cells that the repair adds, resizes or removes may move, and the nets
+# on their pins are routed again.
+# The fill stage places decaps as well as spacers, and remove_fillers takes
+# only the spacers, so every fill master is removed here.
+set fill_removed 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $fill_cells} {
+        odb::dbInst_destroy $inst
+        incr fill_removed
+    }
+}
+puts "eco: $fill_removed fill cells removed"
+proc cell_state {inst} {
+    list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+}
+set before {}
+set nets_of {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [cell_state $inst]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets [$net getName] }
+    }
+    dict set nets_of [$inst getName] $nets
+}
+
+# REPAIR
+# The global router's maze step stopped with a heap underflow (GRT-0183)
+# while it rerouted around the clock trunk's double-width rule. The trunk's
+# wires are drawn already, so the rule is taken off for this session.
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}
+global_route -start_incremental
+if {$mode eq "func"} {
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -max_wire_length $max_wire_um
+    step_done repair_design
+    repair_timing -setup -setup_margin $eco_setup_margin
+    step_done repair_setup
+}
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+step_done repair_hold
+
+# LEGALIZATION
+set changed {}
+set statuses {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
+        dict set statuses $name [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    } else {
+        lappend changed $name
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $statuses $name]} { $inst setPlacementStatus [dict get $statuses $name] }
+}
+if {[catch { check_placement -verbose } message]} { fail "placement is not legal after the repair: $message" }
+
+# STALE WIRES
+set stale {}
+foreach name $changed {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set stale [$net getName] 1 }
+    }
+}
+set removed 0
+dict for {name nets} $nets_of {
+    if {[$block findInst $name] ne "NULL"} continue
+    incr removed
+    foreach net $nets { dict set stale $net 1 }
+}
+set destroyed 0
+foreach name [dict keys $stale] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+}
+lappend summary [format "repair %s: %d cells added, resized or moved, %d cells removed, %d nets to route again" $mode \
+    [llength $changed] $removed $destroyed]
+puts [lindex $summary end]
+global_route -end_incremental -congestion_report_file $out/${mode}_congestion.rpt
+step_done legalization
+
+# DETAILED ROUTE
+proc route_details {report} {
+    file delete $report
+    detailed_route -output_drc $report -verbose 1
+    if {![file exists $report]} { return 0 }
+    return [regexp -all -line {^\s*violation type:} [read [open $report]]]
+}
+set markers [route_details $out/${mode}_drc.rpt]
+step_done detailed_route
+
+set round 0
+while {[set antennas [check_antennas -report_file $out/${mode}_antenna.rpt]] && $round < $antenna_rounds} {
+    incr round
+    puts "eco: $antennas nets over the antenna ratio, repair round $round"
+    repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+    if {[catch { check_placement -verbose } message]} { fail "placement is not legal after antenna repair: $message" }
+    set markers [route_details $out/${mode}_drc.rpt]
+    step_done antenna_round_$round
+}
+
+# FILL
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+filler_placement $fill_cells
+global_connect
+if {[catch { check_placement -verbose } message]} { fail "placement is not legal after fill: $message" }
+check_supplies
+step_done fill
+
+# CHECKS
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+}
+if {[llength $unrouted]} {
+    write_db $out/${mode}_failed.odb
+    fail "[llength $unrouted] nets have no wires: [lrange $unrouted 0 9]"
+}
+lappend summary [format "route %s: %d router markers, %d antenna nets" $mode $markers $antennas]
+
+set figures [open $out/${mode}_repair.rpt w]
+puts $figures [join $summary \n]
+close $figures
+
+# RESULTS
+write_db $::env(ECO_OUTPUT)
+write_verilog [file rootname $::env(ECO_OUTPUT)].v

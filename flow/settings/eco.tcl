@@ -1,0 +1,11 @@
+# ECO
+# Sign-off extracts with the kit's rules for each corner, so the ECO does too.
+set eco_rc_rules {
+    slow    rules.openrcx.sky130A.max.calibre
+    typical rules.openrcx.sky130A.nom.calibre
+    fast    rules.openrcx.sky130A.min.calibre
+}
+set eco_slew_margin 10
+set eco_cap_margin 10
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05

@@ -172,10 +172,15 @@ $(FINAL_DB): $(BUILD)/final/inputs.sha256
 	python3 scripts/audit_cells.py --list $(CELL_LIST) $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).pg.v | tee $(BUILD)/final/audit.txt
 
 # The GDS is streamed from the final DEF, with the standard cells' and the SRAM's layouts.
-$(BUILD)/final/gds.sha256: flow/gds.py $(FINAL_DB) $(KLAYOUT_TECH) $(KLAYOUT_PROPERTIES) $(CELL_GDS) $(SRAM_GDS) FORCE
+# NPC gaps under 0.27 um between neighbouring cells are merged in the top cell.
+# The table lists the masters whose NPC stands back from a side edge.
+$(BUILD)/final/gds.sha256: flow/gds.py scripts/npc_edges.py $(FINAL_DB) $(KLAYOUT_TECH) $(KLAYOUT_PROPERTIES) \
+		$(CELL_GDS) $(CELL_LEF) $(SRAM_GDS) FORCE
 	$(call stamp)
 
 $(FINAL_GDS): $(BUILD)/final/gds.sha256
+	$(PYTHON_EXE) scripts/npc_edges.py --gds $(CELL_GDS) --lef $(CELL_LEF) --out $(BUILD)/final/npc_edges.tsv \
+		| tee $(BUILD)/final/npc_edges.log
 	$(PYTHON_EXE) flow/gds.py --top $(TOP) --def $(BUILD)/final/$(TOP).def \
 		--tech $(KLAYOUT_TECH) --properties $(KLAYOUT_PROPERTIES) \
 		--lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) \

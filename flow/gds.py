@@ -58,6 +58,50 @@ def routing_cuts(layout, top, number, datatype):
     return count
 
 
+def merge_npc(layout, top, number, datatype, space):
+    """NPC in the top cell that closes every gap under the spacing between the placed cells' NPC."""
+    indexes = [index for index in layout.layer_indexes()
+               if layout.get_info(index).layer == number and layout.get_info(index).datatype == datatype]
+    if not indexes:
+        print(f"gds: FAIL no layer {number}/{datatype} in the streamed layout")
+        sys.exit(1)
+    shapes = db.Region()
+    for index in indexes:
+        shapes.insert(top.begin_shapes_rec(index))
+    if shapes.is_empty():
+        print(f"gds: FAIL no NPC shapes on {number}/{datatype}")
+        sys.exit(1)
+    shapes.merge()
+
+    half = round(space / 2 / layout.dbu)
+    gaps = shapes.sized(half).sized(-half) - shapes
+    top.shapes(indexes[0]).insert(gaps)
+
+    # Name the cells on both sides of each gap.
+    pairs = {}
+    for position, gap in enumerate(gaps.each()):
+        box = gap.bbox()
+        near = db.Region(box.enlarged(1, 1))
+        touching = []
+        for instance in top.each_overlapping_inst(near.bbox()):
+            cell = layout.cell(instance.cell_index)
+            own = db.Region()
+            for index in indexes:
+                own.insert(cell.begin_shapes_rec(index))
+            if own.transformed(instance.cplx_trans).interacting(near).count():
+                touching.append((cell.name, instance.property(1) or "unnamed"))
+        touching.sort()
+        pair = " and ".join(name for name, _ in touching)
+        pairs[pair] = pairs.get(pair, 0) + 1
+        if position < 20:
+            cells = ", ".join(f"{instance} ({name})" for name, instance in touching)
+            print(f"gds: NPC gap at ({box.left * layout.dbu:.3f}, {box.bottom * layout.dbu:.3f}) um, "
+                  f"{box.width() * layout.dbu:.3f} x {box.height() * layout.dbu:.3f} um, filled between {cells}")
+    for pair, count in sorted(pairs.items(), key=lambda item: -item[1]):
+        print(f"gds: NPC gaps between {pair}: {count}")
+    print(f"gds: NPC gaps under {space} um filled in {top.name}: {gaps.count()}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Stream a routed DEF to GDS with the cells' layouts.")
     parser.add_argument("--top", required=True)
@@ -66,6 +110,8 @@ def main():
     parser.add_argument("--properties", required=True, help="the platform's .lyp")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--gds", action="append", required=True)
+    parser.add_argument("--npc-layer", default="95/20", help="NPC layer/datatype")
+    parser.add_argument("--npc-space", type=float, default=0.27, help="NPC spacing in um")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -101,6 +147,13 @@ def main():
     if orphans:
         print(f"gds: FAIL orphan cells: {', '.join(orphans[:10])}")
         failed = True
+
+    # NPC MERGE
+    # Some masters hold NPC a little inside a side edge, and their neighbour's
+    # NPC can reach that edge. The kit's rule asks for such shapes to be
+    # merged, so the gap is drawn in the top cell and placement stays as routed.
+    number, datatype = (int(field) for field in arguments.npc_layer.split("/"))
+    merge_npc(streamed, streamed_top, number, datatype, arguments.npc_space)
 
     # SIGNAL VIAS
     # The DEF is read once more with an empty NETS section, and the cuts of

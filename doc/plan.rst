@@ -248,6 +248,13 @@ Utilization counts standard cells, taps and macros over the core. The SRAMs take
 * Power: met1 rails, met4 vertical straps and met5 horizontal straps, which are the block's supply pins for the chip's met5. Over the SRAMs the met5 straps land on the SRAMs' met4 rings. Signals use met1 to met4 only.
 * Clock: the root at the south-west corner drives a trunk of clock buffers along the west strip and the middle channel, with one feeder per column and one for the front end, and taps by unit below them. Sinks are grouped by zone (west strip, south strip, middle channel, north strip) before they are split into taps, so that no tree net has sinks on both sides of an SRAM row. The tree builder builds below the taps, and each SRAM clock pin has a buffer of its own at the macro's edge.
 
+Layout
+------
+
+The GDS is streamed from the final DEF with the kit's cell layouts. Two hd masters draw their nitride poly cut (NPC) less than 0.27 um inside a side edge: and2_0 on its left edge, set back 0.16 um from y = 1.345 to 1.9 um, and conb_1 on both edges, set back 0.255 um. Where the neighbour's NPC reaches the shared edge over the same height, the two shapes are closer than the NPC spacing of 0.27 um (npc.2), and the rule asks for such shapes to be merged. ``scripts/npc_edges.py`` finds these masters at build time in the kit's cell GDS, with cell boundaries from the merged cell LEF, and lists the masters that can meet each set-back edge (66 for and2_0, 5 for conb_1).
+
+The GDS stage then merges them in the top cell. It sizes the merged NPC of the whole layout up by 0.135 um and down again, and adds only the difference, so every gap under 0.27 um is closed whichever cells abut, and no cell or placement changes. Magic's sky130A extraction reads NPC only to find high-resistance poly resistors, which also need the poly resistor layers, so LVS extracts the same devices. The tie cell keeps its one-site padding in placement.
+
 Size
 ----
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below was made with ``make`` from the committed scripts, at 4 OpenROAD threads (8 for detailed routing), except r05 and r07, which ran on scratch copies. Setup slack is at ss_100C_1v60 with 5% derates (10% on the SRAMs) and 375 ps of uncertainty, with ideal clocks before the tree and propagated clocks after it. Hold is judged only after the tree.
+Every run below was made with ``make`` from the committed scripts, at 4 OpenROAD threads (8 for detailed routing), except r05 and r07, which ran on scratch copies, and r10, whose GDS rule was run by hand on r09's final results. Setup slack is at ss_100C_1v60 with 5% derates (10% on the SRAMs) and 375 ps of uncertainty, with ideal clocks before the tree and propagated clocks after it. Hold is judged only after the tree.
 
 .. list-table::
    :header-rows: 1
@@ -79,5 +79,14 @@ Every run below was made with ``make`` from the committed scripts, at 4 OpenROAD
      - 0
      - router 0, antenna 1, drc 1 (npc.2), lvs clean
      - 431,709 um2 of cells, 2.28 m of wire, 113.15 mW
+   * - r10
+     - ``TAPS`` = 32, r09's database, 2b48714 GDS stage
+     - GDS rebuilt, drc and lvs
+     - not rerun
+     - not rerun
+     - not rerun
+     - not rerun
+     - drc no marker (one NPC gap merged), lvs clean
+     - unchanged
 
-Records: r01 (first synthesis and the choice of ``TAPS``), r02 (placement on the designed floorplan), r03 (mutants and the tests that answered them), r04 (first clock tree and routing pass), r05 (designed clock trunk, first attempt), r06 (logic checks on the clock-tree netlist), r07 (spread placement and the first converged detailed route), r08 (designed clock trunk in the flow), r09 (first routed GDS and the whole sign-off run).
+Records: r01 (first synthesis and the choice of ``TAPS``), r02 (placement on the designed floorplan), r03 (mutants and the tests that answered them), r04 (first clock tree and routing pass), r05 (designed clock trunk, first attempt), r06 (logic checks on the clock-tree netlist), r07 (spread placement and the first converged detailed route), r08 (designed clock trunk in the flow), r09 (first routed GDS and the whole sign-off run), r10 (NPC gaps merged in the GDS stage).

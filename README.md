@@ -4,7 +4,7 @@ Pelite-DDC is the digital downconverter and blind I/Q image corrector of a satel
 
 ![Routed layout, run r09](runs/r09_final.png)
 
-**Status: not signed off.** The block is routed to GDS with the committed flow, and the whole sign-off run in both modes at every corner (r09) printed SIGNOFF FAIL on five checks: antenna, drc (one npc.2 marker), slack, clocks and electrical. The stages of that build were run one at a time with `make`, and a single `make signoff` from a clean checkout has not been run yet. Every miss is listed in `signoff/pending` and under Open items below. The RTL is frozen (see RTL freeze).
+**Status: not signed off.** The block is routed to GDS with the committed flow, and the whole sign-off run in both modes at every corner (r09) printed SIGNOFF FAIL on five checks: antenna, drc (one npc.2 marker), slack, clocks and electrical. The stages of that build were run one at a time with `make`, and a single `make signoff` from a clean checkout has not been run yet. The npc.2 marker is gone in r10, where the GDS stage merges NPC gaps and drc and lvs were run again on the rebuilt GDS. Every miss is listed in `signoff/pending` and under Open items below. The RTL is frozen (see RTL freeze).
 
 ## Targets and results
 
@@ -31,7 +31,7 @@ Pelite-DDC is the digital downconverter and blind I/Q image corrector of a satel
 | routing | met1 to met4, no marker | no overflow, 0 router markers, sign-off's routing check passes | r09 |
 | antenna | no violation | **1 net, an SRAM input (missed)** | r09 |
 | static IR drop | at most 3% per rail | 0.04% on VDD and VSS at 113.15 mW | r09 |
-| DRC, LVS | clean | LVS clean; **DRC 1 npc.2 marker (missed)** | r09 |
+| DRC, LVS | clean | no DRC marker, LVS clean, on r09's layout with the NPC merge | r10 |
 
 ## RTL freeze
 
@@ -42,7 +42,7 @@ The RTL is frozen at commit 53c95b4, the last change to `rtl/` and `design.json`
 - Setup misses by 0.732 ns on two NCO endpoints, and slews and capacitances are over on 1,425 pins, mostly antenna diodes on long nets. All of them come after the last repair, which ran on global-route parasitics. The next step is a scripted ECO stage on the routed database that repairs with the extracted parasitics.
 - Removal in `shift` misses by 0.611 ns from `rst_cfg_n` to the `clk_cfg` reset synchronizer, because hold is repaired with the functional constraints only.
 - The `clk_samp` tree misses its limits at ss by 0.147 ns of insertion and 0.161 ns of skew after routing (r09), and 76 clock pins are over the 150 ps slew limit at tt. This is the third design of the tree (r04, r05, r08). The trunk has no slew target yet, and the latest sinks are in the register port's configuration registers.
-- DRC finds one npc.2 marker where an o21ai_0 abuts an and2_0. The flow pads only the tie cell against the kit's npc.2 abutments.
+- The drc check still fails on the npc.2 row of `signoff/pending`, under which nothing fails since r10. The row must be removed.
 - One SRAM input net breaks the antenna rule after four rounds of diode repair. A buffer beside each SRAM input would shorten those nets.
 - Four mutants survive because no legal stimulus shows them at the ports; r03 gives the reason for each.
 - With 32 taps the decimator droops 0.95 dB at 2.5 MHz and rejects aliases by 19.6 dB from 7.5 MHz. The setting follows from the planned size.

@@ -228,6 +228,11 @@ test-checks: $(CELL_LIST) $(PLACE_DB)
 	if python3 scripts/audit_cells.py --list $(CELL_LIST) tests/cases/audit_excluded_cell.v; then \
 		echo "tests/cases/audit_excluded_cell.v: the audit passed an excluded cell"; exit 1; \
 	fi
+	@mkdir -p $(BUILD)/checks
+	if $(PYTHON_EXE) scripts/npc_edges.py --gds $(CELL_GDS) --lef tests/cases/npc_edges_no_layout.lef \
+			--out $(BUILD)/checks/npc_edges_no_layout.tsv; then \
+		echo "tests/cases/npc_edges_no_layout.lef: the NPC edge scan passed a LEF without layouts"; exit 1; \
+	fi
 	for case in tests/cases/floorplan_*.tcl; do \
 		if CHECK_DB=$(PLACE_DB) CHECK_FLOORPLAN_CASE=$$case $(OPENROAD) scripts/check_floorplan.tcl; then \
 			echo "$$case: the check passed a bad floorplan"; exit 1; \

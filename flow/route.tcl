@@ -41,7 +41,7 @@ while {[set antennas [check_antennas -report_file $out/antenna.rpt]] && $round <
 write_db $out/detailed.odb
 
 # FILL
-# Fill cells carry no nitride poly cut, so they may abut the tie cells.
+# The GDS stage merges any NPC gap that fill leaves beside a tie cell.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 filler_placement $fill_cells
 global_connect

@@ -384,6 +384,18 @@ foreach name $clock_layers {
 create_ndr -name clock_trunk -width $widths -spacing $spacings
 foreach net $trunk_nets { assign_ndr -ndr clock_trunk -net [$net getName] }
 
+# CLK_CFG GATES
+# The tree builder takes a clock gate on clk_cfg for a macro and leaves its
+# gated net unbuffered, which left the register port's 41 read-data flops on
+# one sdlclkp_2 (1.6 ns of slew at tt at global route). The gated net gets a
+# tree of its own, as the clk_samp gates do.
+foreach iterm [[[$block findBTerm clk_cfg] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![is_gate $inst]} continue
+    $inst swapMaster $gate_cell
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+}
+
 # TREES BELOW THE BRANCHES
 lappend tree_nets clk_cfg
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none \

@@ -187,6 +187,8 @@ foreach inst $gates {
 
 # An SRAM clock buffer stands at the macro's edge on the channel side and
 # drives the wire round the macro itself, which keeps that wire off the trunk.
+# Placed beside a pin on the far side instead, it left the detour on a feeder,
+# and every branch of that feeder came later at global route.
 foreach iterm $sram_pins {
     set macro [$iterm getInst]
     set box [$macro getBBox]

@@ -8,7 +8,7 @@ set sink_cluster_diameter 100
 set tap_group_size 112
 set taps_per_root 4
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
-set sram_clock_buffer sky130_fd_sc_hd__clkbuf_8
+set sram_clock_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_wire_ff_per_um 0.215    ;# met3, as the platform estimates clock wires
 set trunk_pin_pf 0.0075
 set feeder_load_pf 0.45

@@ -187,6 +187,8 @@ foreach inst $gates {
 
 # An SRAM clock buffer stands at the macro's edge on the channel side and
 # drives the wire round the macro itself, which keeps that wire off the trunk.
+# Placed beside a pin on the far side instead, it left the detour on a feeder,
+# and every branch of that feeder came later at global route.
 foreach iterm $sram_pins {
     set macro [$iterm getInst]
     set box [$macro getBBox]
@@ -383,6 +385,18 @@ foreach name $clock_layers {
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
 foreach net $trunk_nets { assign_ndr -ndr clock_trunk -net [$net getName] }
+
+# CLK_CFG GATES
+# The tree builder takes a clock gate on clk_cfg for a macro and leaves its
+# gated net unbuffered, which left the register port's 41 read-data flops on
+# one sdlclkp_2 (1.6 ns of slew at tt at global route). The gated net gets a
+# tree of its own, as the clk_samp gates do.
+foreach iterm [[[$block findBTerm clk_cfg] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![is_gate $inst]} continue
+    $inst swapMaster $gate_cell
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+}
 
 # TREES BELOW THE BRANCHES
 lappend tree_nets clk_cfg

@@ -128,7 +128,7 @@ set markers [route_details $out/${mode}_drc.rpt]
 step_done detailed_route
 
 set round 0
-while {[set antennas [check_antennas -report_file $out/${mode}_antenna.rpt]] && $round < $antenna_rounds} {
+while {[set antennas [check_antennas -report_file $out/${mode}_antenna.rpt]] && $round < $eco_antenna_rounds} {
     incr round
     puts "eco: $antennas nets over the antenna ratio, repair round $round"
     repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin

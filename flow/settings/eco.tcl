@@ -9,3 +9,6 @@ set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
+
+# Each round of antenna repair costs one more detailed route of the whole block.
+set eco_antenna_rounds 2

@@ -49,7 +49,7 @@ buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 # Every SRAM input that is not tied gets a buffer beside the pin. A long wire
 # then ends on the buffer's gate, four times the SRAM pin's, which keeps the
 # antenna ratio and the slew at the pin down.
-set sram_buffers 0
+set sram_buffers {}
 foreach macro [sram_instances] {
     set macro_box [$macro getBBox]
     foreach iterm [$macro getITerms] {
@@ -70,11 +70,17 @@ foreach macro [sram_instances] {
         set name [$macro getName]/$pin
         set inserted [insert_buffer -buffer_cell $sram_input_buffer -load_pins [get_pins $name] \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name sram_input -net_name sram_input]
-        set_dont_touch $inserted
-        incr sram_buffers
+        lappend sram_buffers $inserted
     }
 }
-puts "sram registers: $sram_buffers SRAM inputs buffered beside their pins"
+
+# A cell held against repair is skipped by global_connect, so the buffers get
+# their supplies first.
+global_connect
+foreach buffer $sram_buffers {
+    set_dont_touch $buffer
+}
+puts "sram registers: [llength $sram_buffers] SRAM inputs buffered beside their pins"
 
 # REPAIR
 estimate_parasitics -placement

@@ -329,18 +329,49 @@ test-clock-report: $(SRAM_LIB)
 # HAND-OFF VIEWS
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typical fast
+READBACK := $(BUILD)/readback
+CHECK_STA := sta -no_init -no_splash -exit -threads 2
 
 .PHONY: views signoff signoff-checks
-views: $(VIEWS)/inputs.sha256
+views: $(VIEWS)/readback.txt
 
-$(VIEWS)/inputs.sha256: flow/views.tcl flow/common.tcl $(FINAL_DB) $(FINAL_GDS) constraints/func.sdc constraints/shift.sdc FORCE
+$(VIEWS)/inputs.sha256: flow/views.tcl flow/common.tcl $(FINAL_DB) $(FINAL_GDS) constraints/func.sdc constraints/shift.sdc \
+		scripts/cell_list.py $(CELL_LIST) $(SRAM_LEF) $(SRAM_LIB) $(LIB_SLOW) $(LIB_TYPICAL) $(LIB_FAST) FORCE
 	$(call stamp)
+
+$(VIEWS)/audit.txt: $(VIEWS)/inputs.sha256
 	for corner in $(VIEW_CORNERS); do \
 		VIEW_CORNER=$$corner $(OPENROAD) -log $(VIEWS)/views_$$corner.log flow/views.tcl > /dev/null || exit 1; \
 	done
 	cp $(FINAL_GDS) $(VIEWS)/$(TOP).gds
-	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
-	python3 scripts/audit_cells.py --list $(CELL_LIST) $(VIEWS)/$(TOP).v | tee $(VIEWS)/audit.txt
+	cp constraints/func.sdc constraints/shift.sdc scripts/cell_list.py $(CELL_LIST) $(VIEWS)/
+	python3 scripts/audit_cells.py --list $(CELL_LIST) $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).pg.v | tee $@
+
+# Each view is read back by the program that consumes it, and every read-back
+# adds one line per view. The record is kept only when all of them pass.
+readback_abstract = READBACK_VIEWS=$(1) READBACK_WORK=$(2) READBACK_OUT=$(3) \
+	$(CHECK_OPENROAD) scripts/readback_views.tcl > $(2)/abstract.log
+readback_netlist = READBACK_VIEWS=$(1) READBACK_OUT=$(3) READBACK_MODE=$(4) \
+	$(CHECK_STA) scripts/readback_netlist.tcl > $(2)/netlist_$(4).log
+readback_gds = $(PYTHON_EXE) scripts/readback_gds.py --gds $(1)/$(TOP).gds --lef $(1)/$(TOP).lef --top $(TOP) \
+	--tech $(KLAYOUT_TECH) --out $(3) $(4) > $(2)/gds.log
+readback_cells = python3 $(1)/cell_list.py --out $(2)/dont_use.txt --table $(2)/dont_use.tsv $(LIB_SLOW) $(LIB_TYPICAL) $(LIB_FAST) \
+		> $(2)/cell_list.log && cmp -s $(2)/dont_use.txt $(1)/$(notdir $(CELL_LIST)) \
+	&& echo "cell_list.py: PASS derives $(notdir $(CELL_LIST)) again from the installed Liberty, line for line" >> $(3) \
+	|| { echo "cell_list.py: FAIL its list from the installed Liberty differs from $(notdir $(CELL_LIST))" >> $(3); false; }
+
+$(VIEWS)/readback.txt: $(VIEWS)/audit.txt scripts/readback_views.tcl scripts/readback_netlist.tcl scripts/readback_gds.py
+	@mkdir -p $(READBACK)
+	rm -f $@ $@.new
+	failed=0; \
+	$(call readback_abstract,$(VIEWS),$(READBACK),$@.new) || failed=1; \
+	$(call readback_netlist,$(VIEWS),$(READBACK),$@.new,func) || failed=1; \
+	$(call readback_netlist,$(VIEWS),$(READBACK),$@.new,shift) || failed=1; \
+	$(call readback_gds,$(VIEWS),$(READBACK),$@.new) || failed=1; \
+	$(call readback_cells,$(VIEWS),$(READBACK),$@.new) || failed=1; \
+	cat $@.new; \
+	test $$failed -eq 0
+	mv $@.new $@
 
 # SIGN-OFF
 # The whole sign-off run, then the project's own checks of what it does not measure.

@@ -332,7 +332,7 @@ VIEW_CORNERS := slow typical fast
 READBACK := $(BUILD)/readback
 CHECK_STA := sta -no_init -no_splash -exit -threads 2
 
-.PHONY: views signoff signoff-checks
+.PHONY: views test-views signoff signoff-checks
 views: $(VIEWS)/readback.txt
 
 $(VIEWS)/inputs.sha256: flow/views.tcl flow/common.tcl $(FINAL_DB) $(FINAL_GDS) constraints/func.sdc constraints/shift.sdc \
@@ -372,6 +372,59 @@ $(VIEWS)/readback.txt: $(VIEWS)/audit.txt scripts/readback_views.tcl scripts/rea
 	cat $@.new; \
 	test $$failed -eq 0
 	mv $@.new $@
+
+# Each case is a sed script that spoils one view. It is applied to that view,
+# or to the one after the second colon, and every read-back of the view must
+# fail on the result.
+VIEW_CASES := \
+	lef_pin_moved:$(TOP).lef \
+	liberty_clock_renamed:$(TOP)_ss_100C_1v60.lib \
+	liberty_fast_from_slow:$(TOP)_ff_n40C_1v95.lib:$(TOP)_ss_100C_1v60.lib \
+	spef_net_dropped:$(TOP)_max.spef \
+	netlist_instance_dropped:$(TOP).v \
+	netlist_unknown_cell:$(TOP).pg.v \
+	sdc_port_renamed:func.sdc \
+	sdc_shift_hop_removed:shift.sdc \
+	cells_unknown:$(notdir $(CELL_LIST))
+
+test-views: $(VIEWS)/readback.txt
+	for entry in $(VIEW_CASES); do \
+		IFS=: read name target origin <<< "$$entry"; \
+		case=tests/cases/views_$$name.sed; \
+		folder=$(READBACK)/cases/$$name; \
+		rm -rf $$folder; mkdir -p $$folder/views; \
+		for file in $(VIEWS)/*; do ln -s $$(realpath $$file) $$folder/views/; done; \
+		rm $$folder/views/$$target; \
+		sed -f $$case $(VIEWS)/$${origin:-$$target} > $$folder/views/$$target; \
+		if cmp -s $(VIEWS)/$$target $$folder/views/$$target; then echo "$$case: changes nothing"; exit 1; fi; \
+		result=$$folder/readback.txt; \
+		passed=""; \
+		case $$target in \
+			*.lef) \
+				if $(call readback_abstract,$$folder/views,$$folder,$$result); then passed="abstract"; fi; \
+				if $(call readback_gds,$$folder/views,$$folder,$$result); then passed="$$passed gds"; fi ;; \
+			*.lib) \
+				if $(call readback_abstract,$$folder/views,$$folder,$$result); then passed="abstract"; fi ;; \
+			shift.sdc) \
+				if $(call readback_netlist,$$folder/views,$$folder,$$result,shift); then passed="netlist"; fi ;; \
+			$(notdir $(CELL_LIST))) \
+				if $(call readback_netlist,$$folder/views,$$folder,$$result,func); then passed="netlist"; fi; \
+				if $(call readback_cells,$$folder/views,$$folder,$$result); then passed="$$passed cell list"; fi ;; \
+			*) \
+				if $(call readback_netlist,$$folder/views,$$folder,$$result,func); then passed="netlist"; fi ;; \
+		esac; \
+		if [ -n "$$passed" ]; then echo "$$case: the $$passed read-back passed a bad $$target"; exit 1; fi; \
+		grep -q "^$$target: FAIL" $$result || { echo "$$case: no FAIL line for $$target"; cat $$result; exit 1; }; \
+		grep ": FAIL" $$result | sed "s|^|$$case: |"; \
+	done
+	for case in tests/cases/views_gds_*.py; do \
+		folder=$(READBACK)/cases/$$(basename $$case .py); \
+		rm -rf $$folder; mkdir -p $$folder; \
+		if $(call readback_gds,$(VIEWS),$$folder,$$folder/readback.txt,--case $$case); then \
+			echo "$$case: the gds read-back passed a bad layout"; exit 1; \
+		fi; \
+		grep "^$(TOP).gds: FAIL" $$folder/readback.txt | sed "s|^|$$case: |" || exit 1; \
+	done
 
 # SIGN-OFF
 # The whole sign-off run, then the project's own checks of what it does not measure.

@@ -25,6 +25,13 @@ def technology(template, properties, lefs, folder):
     if count != 1:
         sys.exit(f"gds: no <lef-files> in {template}")
 
+    # The DEF's soft placement blockages would come out on a layer that the
+    # kit does not define.
+    text, count = re.subn(r"<produce-placement-blockages>true</produce-placement-blockages>",
+                          "<produce-placement-blockages>false</produce-placement-blockages>", text)
+    if count != 1:
+        sys.exit(f"gds: no <produce-placement-blockages> in {template}")
+
     # Fill shapes from the DEF come out as metN.FILL, which the platform's map
     # leaves out, so they would land on new layers.
     fill = ";".join(f"'{name}.FILL : {number}/28'" for name, number in FILL_LAYERS.items())

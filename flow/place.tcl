@@ -73,13 +73,6 @@ foreach macro [sram_instances] {
         lappend sram_buffers $inserted
     }
 }
-
-# A cell held against repair is skipped by global_connect, so the buffers get
-# their supplies first.
-global_connect
-foreach buffer $sram_buffers {
-    set_dont_touch $buffer
-}
 puts "sram registers: [llength $sram_buffers] SRAM inputs buffered beside their pins"
 
 # REPAIR

@@ -176,7 +176,7 @@ A butterfly reads a and a+d, which always differ in parity and so sit in differe
 Frame schedule
 --------------
 
-Both engines swap slots on the same cycle, once every 1,536 cycles. The interval between two swaps is a period. In period P the decimator fills frame P, the forward engine and the corrector process frame P-1, and the inverse engine and the readout process frame P-2.
+Both engines swap slots on the same cycle, once every 1,536 cycles. The interval between two swaps is a period. The first swap after a reset comes on ``clk_samp`` edge E + 1,557 (see Sample indexing), 19 edges after the edge that takes sample 1,536. In period P the decimator fills frame P, the forward engine and the corrector process frame P-1, and the inverse engine and the readout process frame P-2.
 
 .. list-table:: Forward engine, per period
    :header-rows: 1
@@ -222,6 +222,86 @@ The decimator has priority on port 0 of the forward banks in every phase, the co
 A Verilator simulation of the whole block over 14 frames gave the following cycles, counted from each swap, the same in every period: forward engine busy until 1,134 (copy included, with the decimator's pairs), inverse engine busy until 1,032, readout from 1,034 to 1,225, corrector pass from 1,135 to 1,410 (275 cycles, since the two self-mirror bins take a two-cycle slot each and the pipeline drains), and 126 cycles spare before the next swap. The engines order their butterflies so that no read of a stage meets a write still in flight from the stage before, so neither needs a drain between stages.
 
 The corrector starts no earlier than the inverse engine's last write-back, because both write port 0 of the inverse banks. An assertion in the RTL checks it. The readout reads address ``bitrev(n)`` for n = 32 to 223 and writes the reorder buffer at address n - 32, one word per cycle. The output stage reads word j at T0 + 8j, where T0 lies 1 to 198 cycles after the first readout write, so no word is read before it is written or overwritten before it is read. A butterfly takes at most 6 cycles from the SRAM capturing its read address to the SRAM capturing its write. The STATUS.OVERRUN bit records a frame whose forward processing or corrector pass had not finished at the swap.
+
+Clock gating
+------------
+
+Registers that a unit loads only at times are clocked through a clock gate (``clock_gate``, one ``sdlclkp`` cell). A gate must pass no rising edge while its unit is idle. The table gives the times at which each unit may load, counted in ``clk_samp`` cycles from each swap as in the frame schedule. A gate may stay open for up to six cycles after the last cycle given, while its pipeline drains. Before the first swap after a reset, none of the units with a window of cycles is busy. While the ``clk_samp`` domain is in reset, only the active configuration and the coefficient clear may load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - unit
+     - may load
+   * - ``u_fft_fwd.u_arithmetic_gate``
+     - forward butterflies
+     - cycles 0 to 1,134
+   * - ``u_fft_fwd.u_operand_gate``
+     - forward read data, for the engine and the corrector
+     - cycles 0 to 1,410
+   * - ``u_fft_fwd.u_write_gate``
+     - forward write stage
+     - cycles 0 to 1,134, and once in 16 cycles for a decimator pair
+   * - ``u_fft_fwd.u_hold_gate``
+     - decimator pair holding register
+     - once in 16 cycles
+   * - ``u_fft_inv.u_arithmetic_gate``
+     - inverse butterflies
+     - cycles 0 to 1,032
+   * - ``u_fft_inv.u_operand_gate``
+     - inverse read data, for the engine and the readout
+     - cycles 0 to 1,225
+   * - ``u_fft_inv.u_write_gate``
+     - inverse write stage, for the engine and the corrector
+     - cycles 0 to 1,410
+   * - ``u_fft_inv.u_hold_gate``
+     - corrector write holding register
+     - cycles 1,135 to 1,410
+   * - ``u_corrector.u_gate_pass``
+     - corrector pass
+     - cycles 1,135 to 1,410
+   * - ``u_corrector.u_gate_port``
+     - coefficient memory port
+     - the pass, the clear after a reset or a change of bin, and a COEF_RE read or COEF_IM write
+   * - ``u_corrector.u_gate_readback``
+     - coefficient read data
+     - a COEF_RE read
+   * - ``u_reorder.u_capture_gate``
+     - readout into the reorder buffer
+     - cycles 1,034 to 1,225
+   * - ``u_reorder.u_pin_gate``, ``u_out_gate``
+     - output stage
+     - once in 8 cycles
+   * - ``u_decimator.u_output_gate``
+     - decimator output
+     - once in 8 cycles
+   * - ``u_reg_port.u_port_gate`` (``clk_cfg``)
+     - register port, ``clk_cfg`` side
+     - an access, from the request until ``cfg_ack`` falls, and while ``rst_cfg_n`` is low
+   * - ``u_reg_port.u_access_gate``
+     - register port, ``clk_samp`` side
+     - an access
+   * - ``u_reg_port.u_nco_gate``
+     - NCO register
+     - an NCO write
+   * - ``u_reg_port.u_staging_gate``
+     - coefficient staging register
+     - a COEF_RE write
+   * - ``u_reg_port.u_latch_gate``
+     - coefficient read latch
+     - a COEF_RE read
+   * - ``u_sequencer.u_active_gate``
+     - configuration in effect
+     - the frame boundary sample 1536F, and in reset
+   * - ``u_sequencer.u_even_gate``, ``u_odd_gate``
+     - decimated sample pairing
+     - once in 16 cycles
+   * - ``u_sequencer.u_context_gate``
+     - frame context
+     - the swap
+
+An access lasts from the rise of ``cfg_req`` until ``cfg_ack`` falls. One that a reset of the register port cuts may still be carried out on the ``clk_samp`` side, after a wait of up to a pass and a clear. The clear after a change of bin comes before the pass of the first frame with the new bin, and a write close to a boundary may reach the frame after it.
 
 Start-up
 --------
@@ -327,7 +407,7 @@ Cell list
 Verification
 ------------
 
-The model in ``model/`` writes the testbench's vectors into ``tests/cases/`` and measures image rejection. The top-level testbench compares every output sample with the model and checks the strobe spacing. Its runs are a sustained workload of at least ten frames, each reset alone in mid-traffic and in mid-access, an access in the first cycle after each reset, register and coefficient access with loads while adaptation runs, NCO and STEP writes in every phase of the frame, an odd NCO bin, same-bank mirror pairs and a full-scale input at 45 degrees.
+The model in ``model/`` writes the testbench's vectors into ``tests/cases/`` and measures image rejection. The top-level testbench compares every output sample with the model and checks the strobe spacing. Its runs are a sustained workload of at least ten frames, each reset alone in mid-traffic and in mid-access, an access in the first cycle after each reset, register and coefficient access with loads while adaptation runs, NCO and STEP writes in every phase of the frame, an odd NCO bin, same-bank mirror pairs and a full-scale input at 45 degrees. The gated-clock check runs every testbench run again on the RTL, inside a wrapper that watches each gate and fails the run on an edge outside the rules of Clock gating. It is not run on the netlists.
 
 Image rejection
 ---------------

@@ -640,6 +640,7 @@ module pelite_ddc_tb;
             samp_period = 12.5;
         if (!$value$plusargs("test=%s", test_name))
             test_name = "workload";
+        $display("%0s: gated clocks are checked only when gated_clock_tb runs this testbench, on the RTL", test_name);
         // Slightly off twice the sample period, so the port clock walks across every sample phase
         cfg_period = 2.008 * samp_period;
         fork

@@ -240,7 +240,8 @@ test-checks: $(CELL_LIST) $(PLACE_DB)
 	done
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := model generated function place early check-floorplan test-checks audit scan-shift reset-xcheck test-scan-shift test-reset-xcheck
+CI_STEPS := model generated function gated-clock test-gated-clock place early check-floorplan test-checks audit scan-shift \
+	reset-xcheck test-scan-shift test-reset-xcheck
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 ci:
@@ -279,6 +280,8 @@ ci-scan-shift: scan-shift
 ci-reset-xcheck: reset-xcheck
 ci-test-scan-shift: test-scan-shift
 ci-test-reset-xcheck: test-reset-xcheck
+ci-gated-clock: gated-clock
+ci-test-gated-clock: test-gated-clock
 
 clean:
 	rm -rf $(BUILD)/cells $(BUILD)/kit $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/groute $(BUILD)/route \
@@ -294,8 +297,8 @@ CLOCK_SPEF ?= $(if $(filter $(BUILD)/final/%,$(CLOCK_DB)),$(wildcard $(BUILD)/fi
 CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads 2
 RTL_FOLDERS := $(sort $(patsubst %/,%,$(dir $(RTL_FILES))) $(RTL_INCLUDES))
 
-.PHONY: scan-shift reset-xcheck reset-xcheck-rtl reset-xcheck-netlist clock-report
-.PHONY: test-scan-shift test-reset-xcheck test-clock-report
+.PHONY: scan-shift reset-xcheck reset-xcheck-rtl reset-xcheck-netlist clock-report gated-clock
+.PHONY: test-scan-shift test-reset-xcheck test-clock-report test-gated-clock
 
 scan-shift:
 	@mkdir -p $(CHECKS)
@@ -311,6 +314,11 @@ reset-xcheck-netlist:
 	@mkdir -p $(CHECKS)
 	python3 scripts/reset_xcheck.py --netlist $(XCHECK_NETLIST) --out $(CHECKS)/reset_xcheck/netlist \
 		| tee $(CHECKS)/reset_xcheck_netlist.txt
+
+# Every bench run on the RTL, with each gated clock watched for edges while its unit is idle.
+gated-clock:
+	@mkdir -p $(CHECKS)
+	python3 scripts/gated_clock.py --out $(CHECKS)/gated_clock/rtl | tee $(CHECKS)/gated_clock.txt
 
 clock-report: $(SRAM_LIB)
 	@mkdir -p $(CHECKS)
@@ -348,6 +356,25 @@ test-reset-xcheck:
 		fi; \
 		grep -q 'FAIL at' $(CHECK_CASES)/$$name/check.txt || { cat $(CHECK_CASES)/$$name/check.txt; exit 1; }; \
 		echo "$$case: $$(grep -m1 'FAIL at' $(CHECK_CASES)/$$name/check.txt)"; \
+	done
+
+# A gate held open by its test enable must fail the gated clock check.
+test-gated-clock:
+	for case in tests/cases/gated_clock_*.sed; do \
+		name=$$(basename $$case .sed); \
+		rm -rf $(CHECK_CASES)/$$name; \
+		mkdir -p $(CHECK_CASES)/$$name; \
+		cp -r $(RTL_FOLDERS) $(CHECK_CASES)/$$name/; \
+		sed -i -f $$case $(addprefix $(CHECK_CASES)/$$name/,$(RTL_FILES)); \
+		changed=0; \
+		for file in $(RTL_FILES); do cmp -s $$file $(CHECK_CASES)/$$name/$$file || changed=1; done; \
+		if [ $$changed = 0 ]; then echo "$$case: changes nothing"; exit 1; fi; \
+		if python3 scripts/gated_clock.py --root $(CHECK_CASES)/$$name --out $(CHECK_CASES)/$$name/sim --test +test=workload \
+				> $(CHECK_CASES)/$$name/check.txt; then \
+			echo "$$case: the gated clock check passed a gate held open"; exit 1; \
+		fi; \
+		grep -q 'gated clock of' $(CHECK_CASES)/$$name/check.txt || { cat $(CHECK_CASES)/$$name/check.txt; exit 1; }; \
+		echo "$$case: $$(grep -m1 'gated clock of' $(CHECK_CASES)/$$name/check.txt)"; \
 	done
 
 # The placed database has no clock tree, which the report must refuse. A
@@ -482,6 +509,7 @@ signoff-checks:
 		$(BUILD)/final/$(TOP).v || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/final/$(TOP).v || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory reset-xcheck XCHECK_NETLIST=$(BUILD)/final/$(TOP).v || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory gated-clock || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(FINAL_DB) || failed=$$((failed + 1)); \
 	CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/check_floorplan.tcl || failed=$$((failed + 1)); \
 	echo "signoff-checks: $$failed failed"; \

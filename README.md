@@ -59,13 +59,16 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the model's tests, checks that the generated tables and test vectors equal what their generators write, runs `signoff run signoff/pelite_ddc.toml --only lock,design,bench,mutants,coverage`, the flow through placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, the floorplan and scan rule check, the cell-list audit, the scan shift simulation through all eight chains, the four-state reset check on the RTL and the placed netlist, and the checks on bad inputs. It ends with a line of the form `N passed, N failed`, and took 18 to 21 minutes in a clean clone with an empty HOME, depending on the machine's load.
+It runs the model's tests, checks that the generated tables and test vectors equal what their generators write, runs `signoff run signoff/pelite_ddc.toml --only lock,design,bench,mutants,coverage`, the gated clock check on every bench run and its bad input, the flow through placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, the floorplan and scan rule check, the cell-list audit, the scan shift simulation through all eight chains, the four-state reset check on the RTL and the placed netlist, and the checks on bad inputs. It ends with a line of the form `N passed, N failed`.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make groute`, `make route`, `make final` (netlist, SPEF and GDS), `make views` (LEF, Liberty and SPEF per corner, netlist, SDC and GDS), `make signoff` (every stage, the whole sign-off run and the project's own checks), `make check-floorplan`, `make audit`, `make scan-shift`, `make reset-xcheck`, `make clock-report`, `make test-checks`, `make clean`. A stage is redone when the content of its inputs changes. `build/` holds every result and is not committed.
+`make signoff` builds every stage from synthesis to the GDS, the ECO stage included, writes the hand-off views and reads each one back, runs the whole sign-off and then the project's own checks (cell-list audit of every netlist, scan shift, four-state reset run, gated clock check, clock insertion and skew, floorplan check). It takes about three hours on this machine.
+
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make groute`, `make route`, `make eco` (repair on the extracted wires in `func`, then in `shift`, each with an incremental route), `make final` (netlists, SPEF, picture and GDS), `make views` (GDS, LEF, Liberty at ss, tt and ff, SPEF for each RC corner, netlists with and without physical cells, SDC by mode and the cell list, each read back), `make test-views`, `make check-floorplan`, `make audit`, `make scan-shift`, `make reset-xcheck`, `make gated-clock`, `make clock-report`, `make test-checks`, `make clean`. A stage is redone when the content of its inputs changes, and each stage reads only the settings of its own and earlier stages (`flow/settings/`). `build/` holds every result and is not committed.
 
 ## Documents
 
 - `doc/plan.rst`: the specification, with the arithmetic, frame schedule, floorplan, clocking and RTL freeze.
 - `doc/interface.rst`: ports, register map, protocol, collisions and resets.
 - `doc/design_review.rst`: the review findings and what covers each.
+- `doc/integration.rst`: the hard block as the chip sees it (outline, pins, supplies, clocks, resets, port budgets, scan, views).
 - `runs/`: the table of runs and a record of each run that decided something.

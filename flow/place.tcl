@@ -69,7 +69,7 @@ foreach macro [sram_instances] {
         }
         set name [$macro getName]/$pin
         set inserted [insert_buffer -buffer_cell $sram_input_buffer -load_pins [get_pins $name] \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name sram_input -net_name sram_input]
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name sram_input -net_name sram_input_net]
         lappend sram_buffers $inserted
     }
 }

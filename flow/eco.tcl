@@ -118,9 +118,26 @@ global_route -end_incremental -congestion_report_file $out/${mode}_congestion.rp
 step_done legalization
 
 # DETAILED ROUTE
+# The router can stop with DRT-1231 on a pin that the repair did not touch,
+# whose new neighbour leaves it no access point beside its old wire. That
+# net's wire is removed and the route is run again.
 proc route_details {report} {
-    file delete $report
-    detailed_route -output_drc $report -verbose 1
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= 5} {incr attempt} {
+        file delete $report
+        set output ""
+        if {![catch { tee -variable output [list detailed_route -output_drc $report -verbose 1] } message]} break
+        if {![regexp {Pin (\S+) does not have access point} $output -> pin]} { fail "detailed route: $message" }
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} [string range $pin 0 [expr {$slash - 1}]]]] }
+        if {$inst eq "NULL"} { fail "detailed route: no instance for $pin" }
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} { fail "detailed route: $message" }
+        puts "eco: $pin has no access point, the wire of [$net getName] is removed, attempt $attempt"
+        odb::dbWire_destroy [$net getWire]
+    }
+    if {$attempt > 5} { fail "detailed route: five attempts stopped on pins without access points" }
     if {![file exists $report]} { return 0 }
     return [regexp -all -line {^\s*violation type:} [read [open $report]]]
 }

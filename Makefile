@@ -496,9 +496,10 @@ test-views: $(VIEWS)/readback.txt
 # SIGN-OFF
 # The whole sign-off run, then the project's own checks of what it does not measure.
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
+SIGNOFF_FLAGS ?=
 
 signoff: final views
-	-signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) | tee $(BUILD)/signoff.txt
+	-signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) | tee $(BUILD)/signoff.txt
 	$(MAKE) --no-print-directory signoff-checks
 	grep -q 'SIGNOFF PASS' $(BUILD)/signoff.txt
 

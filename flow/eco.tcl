@@ -82,6 +82,13 @@ foreach inst [$block getInsts] {
         lappend changed $name
     }
 }
+
+# A repair cell abutting a routed register once left its reset pin without
+# an access point (DRT-1231), and the route then stuck at 220 markers. Added
+# and resized cells keep a site free on each side.
+foreach name $changed {
+    dpl::set_padding_inst [$block findInst $name] 1 1
+}
 detailed_placement
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -156,6 +163,10 @@ while {[set antennas [check_antennas -report_file $out/${mode}_antenna.rpt]] && 
 
 # FILL
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+foreach name $changed {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} { dpl::set_padding_inst $inst 0 0 }
+}
 filler_placement $fill_cells
 global_connect
 if {[catch { check_placement -verbose } message]} { fail "placement is not legal after fill: $message" }

@@ -83,9 +83,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# A repair cell abutting a routed register once left its reset pin without
-# an access point (DRT-1231), and the route then stuck at 220 markers. Added
-# and resized cells keep a site free on each side.
+# Added and resized cells keep a site free on each side. Packed against their
+# routed neighbours, the route after a DRT-1231 retry stuck at 220 markers,
+# and with the free sites it converged.
 foreach name $changed {
     dpl::set_padding_inst [$block findInst $name] 1 1
 }

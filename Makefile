@@ -173,13 +173,24 @@ $(BUILD)/eco/inputs.sha256: flow/eco.tcl flow/eco_extract.tcl flow/common.tcl $(
 	$(call stamp)
 
 $(ECO_DB): $(BUILD)/eco/inputs.sha256
+	rm -f $(BUILD)/eco/rejected.txt
 	input=$(ROUTE_DB); \
+	netlist=$(BUILD)/route/$(TOP).v; \
 	for mode in func shift; do \
 		output=$(BUILD)/eco/$$mode.odb; \
 		ECO_MODE=$$mode EXTRACT_DB=$$input EXTRACT_NAME=$${mode}_before \
 			$(OPENROAD) -log $(BUILD)/eco/$${mode}_before.log flow/eco_extract.tcl > /dev/null || exit 1; \
 		ECO_MODE=$$mode ECO_INPUT=$$input ECO_OUTPUT=$$output THREADS=$(ROUTE_THREADS) \
-			$(OPENROAD_ROUTE) -log $(BUILD)/eco/$$mode.log flow/eco.tcl > /dev/null || exit 1; \
+			$(OPENROAD_ROUTE) -log $(BUILD)/eco/$$mode.log flow/eco.tcl > /dev/null; \
+		status=$$?; \
+		if [ $$status -eq 3 ]; then \
+			echo "eco: the $$mode repair was rejected, and $$input goes on unrepaired" | tee -a $(BUILD)/eco/rejected.txt; \
+			cp $$input $$output; \
+			cp $$netlist $(BUILD)/eco/$$mode.v; \
+		elif [ $$status -ne 0 ]; then \
+			exit 1; \
+		fi; \
+		netlist=$(BUILD)/eco/$$mode.v; \
 		ECO_MODE=$$mode EXTRACT_DB=$$output EXTRACT_NAME=$${mode}_after \
 			$(OPENROAD) -log $(BUILD)/eco/$${mode}_after.log flow/eco_extract.tcl > /dev/null || exit 1; \
 		input=$$output; \
@@ -189,6 +200,7 @@ $(ECO_DB): $(BUILD)/eco/inputs.sha256
 	cp $(BUILD)/eco/shift.odb $@
 	cat $(BUILD)/eco/func_repair.rpt $(BUILD)/eco/func_after.rpt $(BUILD)/eco/shift_repair.rpt $(BUILD)/eco/shift_after.rpt \
 		$(BUILD)/eco/func_final.rpt > $(BUILD)/eco/summary.rpt
+	if [ -f $(BUILD)/eco/rejected.txt ]; then cat $(BUILD)/eco/rejected.txt >> $(BUILD)/eco/summary.rpt; fi
 	python3 scripts/audit_cells.py --list $(CELL_LIST) $(BUILD)/eco/func.v $(BUILD)/eco/shift.v | tee $(BUILD)/eco/audit.txt
 
 # FINAL RESULTS

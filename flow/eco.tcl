@@ -133,7 +133,8 @@ proc route_details {report} {
     for {set attempt 1} {$attempt <= 5} {incr attempt} {
         file delete $report
         set output ""
-        if {![catch { tee -variable output [list detailed_route -output_drc $report -verbose 1] } message]} break
+        if {![catch { tee -variable output [list detailed_route -output_drc $report -verbose 1 \
+                -droute_end_iter $::eco_route_iterations] } message]} break
         if {![regexp {Pin (\S+) does not have access point} $output -> pin]} { fail "detailed route: $message" }
         set slash [string last / $pin]
         set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
@@ -180,15 +181,19 @@ foreach net [$block getNets] {
     if {[$net getITermCount] + [$net getBTermCount] < 2} continue
     if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
 }
-if {[llength $unrouted]} {
-    write_db $out/${mode}_failed.odb
-    fail "[llength $unrouted] nets have no wires: [lrange $unrouted 0 9]"
-}
-lappend summary [format "route %s: %d router markers, %d antenna nets" $mode $markers $antennas]
-
+lappend summary [format "route %s: %d router markers, %d antenna nets, %d unrouted nets" $mode $markers $antennas \
+    [llength $unrouted]]
 set figures [open $out/${mode}_repair.rpt w]
 puts $figures [join $summary \n]
 close $figures
+
+# A repair whose route is not clean is not taken. The database is kept for
+# reading, and the Makefile passes the input on, with a line that says so.
+if {$markers || [llength $unrouted]} {
+    write_db $out/${mode}_rejected.odb
+    puts "eco: the $mode repair leaves $markers router markers and [llength $unrouted] unrouted nets, and is rejected"
+    exit 3
+}
 
 # RESULTS
 write_db $::env(ECO_OUTPUT)

@@ -12,3 +12,7 @@ set eco_hold_margin 0.05
 
 # Each round of antenna repair costs one more detailed route of the whole block.
 set eco_antenna_rounds 2
+
+# The route stage converged in 9 passes and the ECO's routes in 7, and a route
+# that stuck went on for 64 passes at one count of markers.
+set eco_route_iterations 20

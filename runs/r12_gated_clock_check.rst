@@ -1,4 +1,4 @@
-r10: gated-clock check
+r12: gated-clock check
 ======================
 
 Mutant 15 of the mutants check (r03) holds the inverse engine's arithmetic clock gate open through its test enable. The extra edges reach no port, so the top-level testbench could not catch it, and nothing else checked that a gated clock stops. The specification named no clock gate and gave the swap only relative to itself, so we added the first swap (edge E + 1,557, measured on the RTL with swaps at E + 1,557, 3,093 and 4,629) and a Clock gating section that gives, for each of the 24 gates, the times at which its unit may load.

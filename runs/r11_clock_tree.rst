@@ -1,4 +1,4 @@
-r10: clock slew and routed balance, third attempt
+r11: clock slew and routed balance, third attempt
 =================================================
 
 The tree of r08 and r09 meets the ``clk_samp`` limits at the clock-tree stage and misses them once routed, and 76 clock pins were over 150 ps at tt in sign-off. We judged this attempt at global route, since r09 showed that the stage report there (2.738 to 3.578 ns at ss) foretells the final one (2.654 to 3.474 ns), and the estimate after the tree does not.

@@ -125,12 +125,61 @@ global_route -end_incremental -congestion_report_file $out/${mode}_congestion.rp
 step_done legalization
 
 # DETAILED ROUTE
-# The router can stop with DRT-1231 on a pin that the repair did not touch,
-# whose new neighbour leaves it no access point beside its old wire. That
-# net's wire is removed and the route is run again.
+# Four register pins of the routed block have no access point at their sites
+# (the router's pin access count), and the route stage connects them anyway.
+# An incremental route that rips their nets up stops with DRT-1231 instead.
+# The register then moves to the nearest free place within 460 um in its row
+# or the four rows either side, which gives it other track offsets, its nets
+# lose their wires, and the route runs again.
+proc move_to_free_site {inst} {
+    set block [ord::get_db_block]
+    set site [[lindex [$block getRows] 0] getSite]
+    set site_width [$site getWidth]
+    set row_height [$site getHeight]
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set core [$block getCoreArea]
+    set orients {}
+    foreach row [$block getRows] {
+        dict set orients [lindex [$row getOrigin] 1] [$row getOrient]
+    }
+    foreach rows {0 1 -1 2 -2 3 -3 4 -4} {
+        set y [expr {[$box yMin] + $rows * $row_height}]
+        if {![dict exists $orients $y]} continue
+        set spans {}
+        foreach other [$block getInsts] {
+            if {$other eq $inst} continue
+            set other_box [$other getBBox]
+            if {[$other_box yMin] < $y + $row_height && $y < [$other_box yMax]} {
+                lappend spans [list [$other_box xMin] [$other_box xMax]]
+            }
+        }
+        for {set step 1} {$step <= 1000} {incr step} {
+            foreach sign {1 -1} {
+                set x [expr {[$box xMin] + $sign * $step * $site_width}]
+                if {$x < [$core xMin] || $x + $width > [$core xMax]} continue
+                set free 1
+                foreach span $spans {
+                    lassign $span left right
+                    if {$x < $right && $left < $x + $width} { set free 0; break }
+                }
+                if {$free && (![info exists best] || $step < [lindex $best 0])} {
+                    set best [list $step $x $y $rows [expr {$sign * $step}]]
+                }
+            }
+            if {[info exists best] && [lindex $best 0] <= $step} break
+        }
+    }
+    if {![info exists best]} { return {} }
+    lassign $best step x y rows sites
+    $inst setLocation $x $y
+    $inst setOrient [dict get $orients $y]
+    return [list $rows $sites]
+}
+
 proc route_details {report} {
     set block [ord::get_db_block]
-    for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    for {set attempt 1} {$attempt <= 8} {incr attempt} {
         file delete $report
         set output ""
         if {![catch { tee -variable output [list detailed_route -output_drc $report -verbose 1 \
@@ -140,12 +189,19 @@ proc route_details {report} {
         set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
         if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} [string range $pin 0 [expr {$slash - 1}]]]] }
         if {$inst eq "NULL"} { fail "detailed route: no instance for $pin" }
-        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-        if {$net eq "NULL" || [$net getWire] eq "NULL"} { fail "detailed route: $message" }
-        puts "eco: $pin has no access point, the wire of [$net getName] is removed, attempt $attempt"
-        odb::dbWire_destroy [$net getWire]
+        set step [move_to_free_site $inst]
+        if {![llength $step]} { fail "detailed route: no free site near [$inst getName] for $pin" }
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            lappend nets [$net getName]
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        puts "eco: $pin has no access point; [$inst getName] moves [lindex $step 0] rows and [lindex $step 1] sites,\
+            and its nets lose their wires ($nets), attempt $attempt"
     }
-    if {$attempt > 5} { fail "detailed route: five attempts stopped on pins without access points" }
+    if {$attempt > 8} { fail "detailed route: eight attempts stopped on pins without access points" }
     if {![file exists $report]} { return 0 }
     return [regexp -all -line {^\s*violation type:} [read [open $report]]]
 }

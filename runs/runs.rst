@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below was made with ``make`` from the committed scripts, at 4 OpenROAD threads (8 for detailed routing), except r05 and r07, which ran on scratch copies, and r10, whose GDS rule was run by hand on r09's final results. Setup slack is at ss_100C_1v60 with 5% derates (10% on the SRAMs) and 375 ps of uncertainty, with ideal clocks before the tree and propagated clocks after it. Hold is judged only after the tree.
+Every run below was made with ``make`` from the committed scripts, at 4 OpenROAD threads (8 for detailed routing), except r05, r07, r11 and r13, which ran on scratch copies, and r10, whose GDS rule was run by hand on r09's final results. r12 ran only the RTL checks. Setup slack is at ss_100C_1v60 with 5% derates (10% on the SRAMs) and 375 ps of uncertainty, with ideal clocks before the tree and propagated clocks after it. Hold is judged only after the tree.
 
 .. list-table::
    :header-rows: 1
@@ -88,5 +88,32 @@ Every run below was made with ``make`` from the committed scripts, at 4 OpenROAD
      - not rerun
      - drc no marker (one NPC gap merged), lvs clean
      - unchanged
+   * - r11
+     - ``TAPS`` = 32, r09's placement, ``clock`` study at 21c5ee1
+     - clock tree, global route (scratch)
+     - +0.717 after the tree (attempt C)
+     - 0
+     - +0.137 at ff after the tree (attempt C)
+     - not recorded
+     - not run
+     - clk_samp 2.763 to 3.671 ns at global route, skew 0.907 (attempt C)
+   * - r12
+     - ``TAPS`` = 32, RTL only, d9e98c7
+     - gated clock check, bench, mutants, coverage
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 11 of 11 runs pass; mutant 15 fails it
+   * - r13
+     - ``TAPS`` = 32, r09's database and a scratch build of the new placement
+     - routing, ECO stage (``func`` only)
+     - -0.730 before the ECO on r09's database, +0.202 after its repair (repair's count); -0.128 before on the scratch build
+     - not recorded
+     - -0.261 at ss before the ECO on the scratch build
+     - 0 on the scratch build
+     - scratch build routed with 0 markers and 0 antenna nets; its ECO route stopped on DRT-1231
+     - not recorded
 
-Records: r01 (first synthesis and the choice of ``TAPS``), r02 (placement on the designed floorplan), r03 (mutants and the tests that answered them), r04 (first clock tree and routing pass), r05 (designed clock trunk, first attempt), r06 (logic checks on the clock-tree netlist), r07 (spread placement and the first converged detailed route), r08 (designed clock trunk in the flow), r09 (first routed GDS and the whole sign-off run), r10 (NPC gaps merged in the GDS stage).
+Records: r01 (first synthesis and the choice of ``TAPS``), r02 (placement on the designed floorplan), r03 (mutants and the tests that answered them), r04 (first clock tree and routing pass), r05 (designed clock trunk, first attempt), r06 (logic checks on the clock-tree netlist), r07 (spread placement and the first converged detailed route), r08 (designed clock trunk in the flow), r09 (first routed GDS and the whole sign-off run), r10 (NPC gaps merged in the GDS stage), r11 (third clock tree attempt: slew and routed balance), r12 (gated clock check), r13 (ECO stage trials).

@@ -54,11 +54,13 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# The global router's maze step stopped with a heap underflow (GRT-0183)
-# while it rerouted around the clock trunk's double-width rule. The trunk's
-# wires are drawn already, so the rule is taken off for this session.
+# The global router's maze step stopped with a heap underflow (GRT-0183) in
+# antenna repair, after it had taken the clock trunk's double-width rule off
+# a trunk net. The rule is taken off the trunk nets around each antenna
+# repair and put back for the detailed route.
+set trunk_rules {}
 foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+    if {[$net getNonDefaultRule] ne "NULL"} { lappend trunk_rules $net [$net getNonDefaultRule] }
 }
 global_route -start_incremental
 if {$mode eq "func"} {
@@ -177,11 +179,16 @@ proc move_to_free_site {inst} {
     return [list $rows $sites]
 }
 
+proc count_markers {report} {
+    if {![file exists $report]} { return 0 }
+    return [regexp -all -line {^\s*violation type:} [read [open $report]]]
+}
+
 proc route_details {report} {
     set block [ord::get_db_block]
     for {set attempt 1} {$attempt <= 8} {incr attempt} {
-        file delete $report
         set output ""
+        file delete $report
         if {![catch { tee -variable output [list detailed_route -output_drc $report -verbose 1 \
                 -droute_end_iter $::eco_route_iterations] } message]} break
         if {![regexp {Pin (\S+) does not have access point} $output -> pin]} { fail "detailed route: $message" }
@@ -202,8 +209,22 @@ proc route_details {report} {
             and its nets lose their wires ($nets), attempt $attempt"
     }
     if {$attempt > 8} { fail "detailed route: eight attempts stopped on pins without access points" }
-    if {![file exists $report]} { return 0 }
-    return [regexp -all -line {^\s*violation type:} [read [open $report]]]
+    set markers [count_markers $report]
+    if {!$markers} { return 0 }
+
+    # The incremental route of the scratch build and of the closure build
+    # stuck at a fixed count of shorts (205 and 1,394) that more passes did
+    # not lower. Every signal wire is then removed and the block is routed
+    # again from its guides, as the route stage routed it.
+    file copy -force $report $report.incremental
+    puts "eco: the incremental route left $markers markers; every signal wire is removed and the block is routed again"
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    file delete $report
+    if {[catch { detailed_route -output_drc $report -verbose 1 } message]} { fail "detailed route: $message" }
+    return [count_markers $report]
 }
 set markers [route_details $out/${mode}_drc.rpt]
 step_done detailed_route
@@ -212,7 +233,9 @@ set round 0
 while {[set antennas [check_antennas -report_file $out/${mode}_antenna.rpt]] && $round < $eco_antenna_rounds} {
     incr round
     puts "eco: $antennas nets over the antenna ratio, repair round $round"
+    foreach {net rule} $trunk_rules { $net setNonDefaultRule NULL }
     repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+    foreach {net rule} $trunk_rules { $net setNonDefaultRule $rule }
     if {[catch { check_placement -verbose } message]} { fail "placement is not legal after antenna repair: $message" }
     set markers [route_details $out/${mode}_drc.rpt]
     step_done antenna_round_$round

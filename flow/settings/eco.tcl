@@ -15,4 +15,4 @@ set eco_antenna_rounds 2
 
 # The route stage converged in 9 passes and the ECO's routes in 7, and a route
 # that stuck went on for 64 passes at one count of markers.
-set eco_route_iterations 20
+set eco_route_iterations 10

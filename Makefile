@@ -165,18 +165,21 @@ $(ROUTE_DB): $(BUILD)/route/inputs.sha256
 	python3 scripts/audit_cells.py --list $(CELL_LIST) $(BUILD)/route/$(TOP).v | tee $(BUILD)/route/audit.txt
 
 # ECO
-# Repair on the routed wires, first with the functional constraints and then
-# with the shift ones, each followed by an incremental route.
+# Repair on the routed wires with the functional constraints and, where
+# ECO_MODES names it, with the shift ones, each in a session of its own and
+# each followed by a route. Every session routes the whole block again, as
+# long as the route stage takes, so the shift session is left out by default.
+ECO_MODES ?= func
 ECO_SETTINGS := $(addprefix flow/settings/,floorplan.tcl place.tcl cts.tcl route.tcl eco.tcl)
 $(BUILD)/eco/inputs.sha256: flow/eco.tcl flow/eco_extract.tcl flow/common.tcl $(ECO_SETTINGS) $(ROUTE_DB) \
 		constraints/func.sdc constraints/shift.sdc $(RC_SCRIPT) $(LIB_SLOW) $(LIB_TYPICAL) $(LIB_FAST) FORCE
-	$(call stamp)
+	$(call stamp,$(ECO_MODES))
 
 $(ECO_DB): $(BUILD)/eco/inputs.sha256
 	rm -f $(BUILD)/eco/rejected.txt
 	input=$(ROUTE_DB); \
 	netlist=$(BUILD)/route/$(TOP).v; \
-	for mode in func shift; do \
+	for mode in $(ECO_MODES); do \
 		output=$(BUILD)/eco/$$mode.odb; \
 		ECO_MODE=$$mode EXTRACT_DB=$$input EXTRACT_NAME=$${mode}_before \
 			$(OPENROAD) -log $(BUILD)/eco/$${mode}_before.log flow/eco_extract.tcl > /dev/null || exit 1; \
@@ -195,13 +198,14 @@ $(ECO_DB): $(BUILD)/eco/inputs.sha256
 			$(OPENROAD) -log $(BUILD)/eco/$${mode}_after.log flow/eco_extract.tcl > /dev/null || exit 1; \
 		input=$$output; \
 	done
-	ECO_MODE=func EXTRACT_DB=$(BUILD)/eco/shift.odb EXTRACT_NAME=func_final \
+	ECO_MODE=func EXTRACT_DB=$(BUILD)/eco/$(lastword $(ECO_MODES)).odb EXTRACT_NAME=func_final \
 		$(OPENROAD) -log $(BUILD)/eco/func_final.log flow/eco_extract.tcl > /dev/null
-	cp $(BUILD)/eco/shift.odb $@
-	cat $(BUILD)/eco/func_repair.rpt $(BUILD)/eco/func_after.rpt $(BUILD)/eco/shift_repair.rpt $(BUILD)/eco/shift_after.rpt \
+	cp $(BUILD)/eco/$(lastword $(ECO_MODES)).odb $@
+	cat $(foreach mode,$(ECO_MODES),$(BUILD)/eco/$(mode)_repair.rpt $(BUILD)/eco/$(mode)_after.rpt) \
 		$(BUILD)/eco/func_final.rpt > $(BUILD)/eco/summary.rpt
 	if [ -f $(BUILD)/eco/rejected.txt ]; then cat $(BUILD)/eco/rejected.txt >> $(BUILD)/eco/summary.rpt; fi
-	python3 scripts/audit_cells.py --list $(CELL_LIST) $(BUILD)/eco/func.v $(BUILD)/eco/shift.v | tee $(BUILD)/eco/audit.txt
+	python3 scripts/audit_cells.py --list $(CELL_LIST) $(addprefix $(BUILD)/eco/,$(addsuffix .v,$(ECO_MODES))) \
+		| tee $(BUILD)/eco/audit.txt
 
 # FINAL RESULTS
 $(BUILD)/final/inputs.sha256: flow/final.tcl flow/report.tcl flow/common.tcl flow/settings/cts.tcl $(ECO_DB) \
@@ -518,7 +522,7 @@ signoff: final views
 signoff-checks:
 	@failed=0; \
 	python3 scripts/audit_cells.py --list $(CELL_LIST) $(SYNTH_NETLIST) $(BUILD)/floorplan/$(TOP).v \
-		$(BUILD)/place/$(TOP).v $(BUILD)/cts/$(TOP).v $(BUILD)/route/$(TOP).v $(BUILD)/eco/func.v $(BUILD)/eco/shift.v \
+		$(BUILD)/place/$(TOP).v $(BUILD)/cts/$(TOP).v $(BUILD)/route/$(TOP).v $(addprefix $(BUILD)/eco/,$(addsuffix .v,$(ECO_MODES))) \
 		$(BUILD)/final/$(TOP).v || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/final/$(TOP).v || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory reset-xcheck XCHECK_NETLIST=$(BUILD)/final/$(TOP).v || failed=$$((failed + 1)); \

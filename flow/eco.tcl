@@ -184,6 +184,13 @@ proc count_markers {report} {
     return [regexp -all -line {^\s*violation type:} [read [open $report]]]
 }
 
+proc remove_signal_wires {} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+}
+
 proc route_details {report} {
     set block [ord::get_db_block]
     for {set attempt 1} {$attempt <= 8} {incr attempt} {
@@ -212,21 +219,22 @@ proc route_details {report} {
     set markers [count_markers $report]
     if {!$markers} { return 0 }
 
-    # The incremental route of the scratch build and of the closure build
-    # stuck at a fixed count of shorts (205 and 1,394) that more passes did
-    # not lower. Every signal wire is then removed and the block is routed
-    # again from its guides, as the route stage routed it.
     file copy -force $report $report.incremental
     puts "eco: the incremental route left $markers markers; every signal wire is removed and the block is routed again"
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
+    remove_signal_wires
     file delete $report
     if {[catch { detailed_route -output_drc $report -verbose 1 } message]} { fail "detailed route: $message" }
     return [count_markers $report]
 }
-set markers [route_details $out/${mode}_drc.rpt]
+# After the repair, the incremental route of the scratch build and of the
+# closure build stuck at a fixed count of shorts (205, 1,394 and 1,954) that
+# more passes did not lower, in every one of four tries. The block is
+# therefore routed again from its guides, as the route stage routed it, and
+# only the antenna rounds route incrementally.
+remove_signal_wires
+file delete $out/${mode}_drc.rpt
+if {[catch { detailed_route -output_drc $out/${mode}_drc.rpt -verbose 1 } message]} { fail "detailed route: $message" }
+set markers [count_markers $out/${mode}_drc.rpt]
 step_done detailed_route
 
 set round 0

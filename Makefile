@@ -165,11 +165,12 @@ $(ROUTE_DB): $(BUILD)/route/inputs.sha256
 	python3 scripts/audit_cells.py --list $(CELL_LIST) $(BUILD)/route/$(TOP).v | tee $(BUILD)/route/audit.txt
 
 # ECO
-# Repair on the routed wires with the functional constraints and, where
-# ECO_MODES names it, with the shift ones, each in a session of its own and
-# each followed by a route. Every session routes the whole block again, as
-# long as the route stage takes, so the shift session is left out by default.
-ECO_MODES ?= func
+# Repair on the routed wires with the functional constraints and then with
+# the shift ones, each in a session of its own and each followed by a route of
+# the whole block (about 40 minutes a session at 8 threads). The shift session
+# repairs hold and removal under the shift constraints, which the functional
+# ones hide, and the slew misses that the first session's route left.
+ECO_MODES ?= func shift
 ECO_SETTINGS := $(addprefix flow/settings/,floorplan.tcl place.tcl cts.tcl route.tcl eco.tcl)
 $(BUILD)/eco/inputs.sha256: flow/eco.tcl flow/eco_extract.tcl flow/common.tcl $(ECO_SETTINGS) $(ROUTE_DB) \
 		constraints/func.sdc constraints/shift.sdc $(RC_SCRIPT) $(LIB_SLOW) $(LIB_TYPICAL) $(LIB_FAST) FORCE
@@ -512,7 +513,7 @@ test-views: $(VIEWS)/readback.txt
 # SIGN-OFF
 # The whole sign-off run, then the project's own checks of what it does not measure.
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
-SIGNOFF_FLAGS ?=
+SIGNOFF_FLAGS ?= --record
 
 signoff: final views
 	-signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) | tee $(BUILD)/signoff.txt

@@ -63,9 +63,12 @@ foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} { lappend trunk_rules $net [$net getNonDefaultRule] }
 }
 global_route -start_incremental
+# Every session routes the whole block again, so the design repair runs in
+# each: a later session takes the slew misses that the earlier one's new wires
+# left (42 pins at ss after the functional session in r14).
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -max_wire_length $max_wire_um
+step_done repair_design
 if {$mode eq "func"} {
-    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -max_wire_length $max_wire_um
-    step_done repair_design
     repair_timing -setup -setup_margin $eco_setup_margin
     step_done repair_setup
 }

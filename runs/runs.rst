@@ -115,5 +115,14 @@ Every run below was made with ``make`` from the committed scripts, at 4 OpenROAD
      - 0 on the scratch build
      - scratch build routed with 0 markers and 0 antenna nets; its ECO route stopped on DRT-1231
      - not recorded
+   * - r14
+     - ``TAPS`` = 32, d881a81
+     - GDS from an empty build, ECO (``func``), views; sign-off cut short by a machine stop
+     - +0.334 at final, +0.195 in the ECO's extraction
+     - 0
+     - +0.051 at ff in the ECO's extraction; removal -0.512 in ``shift``
+     - 0
+     - router 0, antenna 0; drc and lvs not reported
+     - 42 slew pins; ``clk_samp`` 3.039 to 3.970 ns (skew 0.931)
 
-Records: r01 (first synthesis and the choice of ``TAPS``), r02 (placement on the designed floorplan), r03 (mutants and the tests that answered them), r04 (first clock tree and routing pass), r05 (designed clock trunk, first attempt), r06 (logic checks on the clock-tree netlist), r07 (spread placement and the first converged detailed route), r08 (designed clock trunk in the flow), r09 (first routed GDS and the whole sign-off run), r10 (NPC gaps merged in the GDS stage), r11 (third clock tree attempt: slew and routed balance), r12 (gated clock check), r13 (ECO stage trials).
+Records: r01 (first synthesis and the choice of ``TAPS``), r02 (placement on the designed floorplan), r03 (mutants and the tests that answered them), r04 (first clock tree and routing pass), r05 (designed clock trunk, first attempt), r06 (logic checks on the clock-tree netlist), r07 (spread placement and the first converged detailed route), r08 (designed clock trunk in the flow), r09 (first routed GDS and the whole sign-off run), r10 (NPC gaps merged in the GDS stage), r11 (third clock tree attempt: slew and routed balance), r12 (gated clock check), r13 (ECO stage trials), r14 (closure build, functional ECO session).

@@ -44,7 +44,7 @@ Signal pins sit on the edges, on met2 along the north and south edges (0.14 x 0.
      - ``scan_in``
      - y = 1,565.0 to 1,579.3 um
 
-The layout (``pelite_ddc.gds``) has a label and a pin shape for each pin of the abstract, and its top cell spans the outline. It also holds six placement blockages over the SRAM channels on layer 14/0, which the kit's layer map does not name. The chip's stream can drop that layer.
+The layout (``pelite_ddc.gds``) has a label and a pin shape for each pin of the abstract, and its top cell spans the outline.
 
 Supply
 ------
@@ -198,7 +198,7 @@ The scan shift simulation (``scripts/scan_shift.py``, run by ``make scan-shift``
 Cell list
 ---------
 
-``scripts/cell_list.py`` derives the list of excluded cells from the installed hd Liberty at ss, tt and ff, by the rules of the specification (Pelite-DDC specification, Cell list). The list is delivered as ``dont_use.txt`` together with the script. It feeds synthesis and each repair step, and ``scripts/audit_cells.py`` audits each netlist written. The audit found no excluded cell in the netlists of synthesis, floorplan, placement, clock tree, routing and the final stage (r09), nor in either hand-off netlist.
+``scripts/cell_list.py`` derives the list of excluded cells from the installed hd Liberty at ss, tt and ff, by the rules of the specification (Pelite-DDC specification, Cell list). The list is delivered as ``dont_use.txt`` together with the script. It feeds synthesis and each repair step, and ``scripts/audit_cells.py`` audits each netlist written. The audit found no excluded cell in the netlists of synthesis, floorplan, placement, clock tree, routing, both ECO sessions and the final stage (r15), nor in either hand-off netlist.
 
 Hand-off views
 --------------
@@ -243,7 +243,7 @@ Both constraint files source the sign-off tool's ``sdc.tcl`` for their port budg
 Figures
 -------
 
-The figures below will be refreshed from a later run. Those marked as estimates rest on the SRAMs' Liberty view, which exists for the typical corner only and is used at every corner. The read-back figures come from ``make views`` on the r09 database and are quoted from ``build/views/readback.txt``.
+The figures come from run r15, the release build (``make signoff`` from an empty build folder at commit c73aa86). Those marked as estimates rest on the SRAMs' Liberty view, which exists for the typical corner only and is used at every corner. The read-back figures come from ``make views`` in that build and are quoted from ``build/views/readback.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -253,64 +253,58 @@ The figures below will be refreshed from a later run. Those marked as estimates 
      - value
      - source
    * - power on the bench's workload, tt
-     - 113.15 mW (estimate)
-     - r09, sign-off's power figure
+     - 114.7 mW, of which 63.6 mW in the SRAMs and 17.7 mW in the clock network (estimate)
+     - sign-off's power check
    * - static IR drop inside the block
-     - 0.04% on VDD and on VSS (estimate)
-     - r09, sign-off's ir check
-   * - ``clk_samp`` insertion delay over all 4,892 sinks, SRAM clock pins included
-     - 2.786 to 3.647 ns at ss, 1.083 to 1.471 ns at ff (estimates)
-     - r09, ``make clock-report``
+     - 0.045% of VDD (0.81 mV) and 0.043% of VSS (0.78 mV), static, with the supply fed over every met5 pin (estimate)
+     - sign-off's ir check
+   * - ``clk_samp`` insertion delay over all sinks, SRAM clock pins included
+     - 3.195 to 4.277 ns at ss, 1.285 to 1.720 ns at ff (estimates)
+     - ``make clock-report``
+   * - ``clk_cfg`` insertion delay over all sinks
+     - 1.683 to 1.701 ns at ss, 0.626 to 0.649 ns at ff
+     - ``make clock-report``
    * - ADC data window at the pins, after the ``clk_samp`` edge at its pin
-     - -1.36 to 9.85 ns at ss, -0.57 to 11.42 ns at tt, -0.43 to 11.83 ns at ff
-     - r09, ``make views`` read-back
+     - -2.25 to 8.76 ns at ss, -1.01 to 10.94 ns at tt, -0.73 to 11.49 ns at ff
+     - ``make views`` read-back
    * - ``out_*`` after the ``clk_samp`` edge at its pin
-     - 4.37 to 5.19 ns at ss, 1.55 to 1.80 ns at ff
-     - r09, ``make views`` read-back
+     - 4.65 to 5.54 ns at ss, 2.52 to 2.98 ns at tt, 1.66 to 1.94 ns at ff
+     - ``make views`` read-back
    * - register port inputs, against the ``clk_cfg`` edge at its pin
-     - setup 0.31 ns and hold 1.12 ns at ss, setup 0.04 ns and hold 0.50 ns at ff
-     - r09, ``make views`` read-back
+     - setup 1.81 ns and hold 0.24 ns at ss, setup 0.79 ns and hold 0.18 ns at tt, setup 0.48 ns and hold 0.12 ns at ff
+     - ``make views`` read-back
    * - ``cfg_ack`` and ``cfg_rdata`` after the ``clk_cfg`` edge at its pin
-     - 3.30 to 3.91 ns at ss, 1.13 to 1.32 ns at ff
-     - r09, ``make views`` read-back
+     - 2.52 to 3.43 ns at ss, 1.34 to 1.82 ns at tt, 0.89 to 1.19 ns at ff
+     - ``make views`` read-back
    * - hold slack of the scan hop from ``clk_samp`` into ``clk_cfg`` in ``shift``
-     - 3.508 ns at ss, 1.864 ns at tt, 1.172 ns at ff
-     - r09, ``make views`` read-back
+     - 4.024 ns at ss, 2.154 ns at tt, 1.396 ns at ff
+     - ``make views`` read-back
    * - scan chains
-     - 8 chains of 616 to 617 flops, a pattern through all of them in 1,275 shift cycles
-     - r09, ``make scan-shift``
+     - 8 chains of 616 to 617 flops (4,929 in all); each shifts a pattern through on the final netlist
+     - ``make scan-shift``
 
 Open items
 ----------
 
-The r09 sign-off run printed SIGNOFF FAIL, and each miss has a row in ``signoff/pending``. All of them are inside the block, and their repair will change the timing models and the figures above.
+The r15 sign-off run printed SIGNOFF OPEN (27 checks passed, clocks and electrical open). The misses below have rows in ``signoff/pending``, and they are all inside the block.
 
 .. list-table::
    :header-rows: 1
 
    * - pending row
-     - figure (r09)
+     - figure (r15)
      - what changes for the chip
-   * - ``pelite_ddc:slack:setup/func/ss_100C_1v60``
-     - -0.732 ns on 2 of 10,235 endpoints inside the NCO
-     - nothing at the ports
-   * - ``pelite_ddc:slack:removal/shift/*``
-     - -0.611 ns at ss from ``rst_cfg_n`` to the ``clk_cfg`` reset synchronizer
-     - the ``shift`` budget of ``rst_cfg_n`` is not met yet
-   * - ``pelite_ddc:electrical:slew/*``, ``pelite_ddc:electrical:capacitance/*``
-     - 1,414 slew and 11 capacitance misses at ss
+   * - ``pelite_ddc:electrical:slew/*``
+     - 31 pins over 1 ns at ss, worst 1.063 ns, most on ``clk_samp`` feeder nets
      - nothing at the ports
    * - ``pelite_ddc:clocks:slew/*``
-     - 854 ps on one clock pin at tt, 76 pins over 150 ps
+     - 480 ps on one clock pin at tt, 69 of 4,929 pins over 150 ps
      - nothing at the ports
+   * - ``pelite_ddc:clocks:port_skew/func/ss_100C_1v60/clk_samp``
+     - one port register 0.508 ns from the mean arrival, against 0.5 ns
+     - the port budgets count from the mean arrival, so that register's path has 8 ps less than its budget
    * - ``clock_insertion``, ``clock_skew``
-     - 3.647 ns and 0.861 ns at ss, against 3.5 ns and 0.7 ns
-     - the ADC window and the output timing move when the tree is repaired
-   * - ``pelite_ddc:antenna:nets``
-     - one SRAM input net over the ratio
-     - nothing at the chip's level
-   * - ``pelite_ddc:drc:rule/npc.2``
-     - one marker at (1,898.50, 1,367.06) um
-     - the merged layout fails npc.2 there until it is fixed
+     - 4.277 ns and 1.083 ns at ss, against 3.5 ns and 0.7 ns
+     - the ADC window above already contains the measured insertion, and the timing models carry the tree's own paths
 
-The views behind these notes were written from the r09 database, before any ECO stage. The figures are to be taken again from the database that is finally signed off.
+The views behind these notes were written from the r15 database after both ECO sessions. A later repair will change the timing models and the figures above.

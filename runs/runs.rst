@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below was made with ``make`` from the committed scripts, at 4 OpenROAD threads (8 for detailed routing), except r05, r07, r11 and r13, which ran on scratch copies, and r10, whose GDS rule was run by hand on r09's final results. r12 ran only the RTL checks. Setup slack is at ss_100C_1v60 with 5% derates (10% on the SRAMs) and 375 ps of uncertainty, with ideal clocks before the tree and propagated clocks after it. Hold is judged only after the tree.
+Every run below was made with ``make`` from the committed scripts, at 4 OpenROAD threads (8 for detailed routing), except r05, r07, r11, r13 and r16, which ran on scratch copies, and r10, whose GDS rule was run by hand on r09's final results. r12 ran only the RTL checks. Setup slack is at ss_100C_1v60 with 5% derates (10% on the SRAMs) and 375 ps of uncertainty, with ideal clocks before the tree and propagated clocks after it. Hold is judged only after the tree.
 
 .. list-table::
    :header-rows: 1
@@ -124,5 +124,23 @@ Every run below was made with ``make`` from the committed scripts, at 4 OpenROAD
      - 0
      - router 0, antenna 0; drc and lvs not reported
      - 42 slew pins; ``clk_samp`` 3.039 to 3.970 ns (skew 0.931)
+   * - r15
+     - ``TAPS`` = 32, c73aa86
+     - GDS from an empty build, ECO (``func`` and ``shift``), views, whole sign-off run; release 1.0
+     - +0.301 at final, +0.129 in the ECO's extraction
+     - 0
+     - +0.082 at ff in the ECO's extraction; removal met in ``shift``
+     - 0
+     - router 0, antenna 0, drc 0, lvs clean
+     - 31 slew pins; ``clk_samp`` 3.195 to 4.277 ns over all sinks (skew 1.083)
+   * - r16
+     - ``TAPS`` = 32, r15's placement, tree trials (scratch)
+     - clock tree, global route
+     - +0.153 and +0.206 after the tree
+     - 0
+     - +0.134 and +0.137 at ff after the tree
+     - not recorded
+     - not run
+     - clock pins over 150 ps at tt 0 and 1 (placement estimate); ``clk_samp`` skew 1.693 and 2.098 at global route
 
-Records: r01 (first synthesis and the choice of ``TAPS``), r02 (placement on the designed floorplan), r03 (mutants and the tests that answered them), r04 (first clock tree and routing pass), r05 (designed clock trunk, first attempt), r06 (logic checks on the clock-tree netlist), r07 (spread placement and the first converged detailed route), r08 (designed clock trunk in the flow), r09 (first routed GDS and the whole sign-off run), r10 (NPC gaps merged in the GDS stage), r11 (third clock tree attempt: slew and routed balance), r12 (gated clock check), r13 (ECO stage trials), r14 (closure build, functional ECO session).
+Records: r01 (first synthesis and the choice of ``TAPS``), r02 (placement on the designed floorplan), r03 (mutants and the tests that answered them), r04 (first clock tree and routing pass), r05 (designed clock trunk, first attempt), r06 (logic checks on the clock-tree netlist), r07 (spread placement and the first converged detailed route), r08 (designed clock trunk in the flow), r09 (first routed GDS and the whole sign-off run), r10 (NPC gaps merged in the GDS stage), r11 (third clock tree attempt: slew and routed balance), r12 (gated clock check), r13 (ECO stage trials), r14 (closure build, functional ECO session), r15 (release build and release 1.0), r16 (clock pin slew: cause and tree trials).

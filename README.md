@@ -16,9 +16,9 @@ Every result below comes from r15 (commit c73aa86; sign-off read the pending row
 | throughput | at most 1,536 cycles per frame | 1,536 (`bench_frame_cycles`) | r15 |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20; survivor 15 fails the gated clock check (r12), which runs outside sign-off | r15 |
 | coverage | 90% lines and branches | 99.81% of lines (1,554 of 1,557) and 99.35% of branches (1,069 of 1,076) | r15 |
-| setup at ss_100C_1v60, 80 MHz and 40 MHz | slack at least 0 | met (+0.129 ns in the ECO's extraction) | r15 |
-| hold at ss, tt and ff, both modes | slack at least 0 | met (+0.082 ns at ff in the ECO's extraction) | r15 |
-| removal in `shift` | slack at least 0 | met (the ECO's shift session took it from -0.504 ns to +0.342 ns at ss) | r15 |
+| setup at ss_100C_1v60, 80 MHz and 40 MHz | slack at least 0 | met: +0.127 ns in sign-off (+0.129 ns in the ECO's extraction) | r15 |
+| hold at ss, tt and ff, both modes | slack at least 0 | met: +0.081 ns at ff in sign-off (+0.082 ns in the ECO's extraction) | r15 |
+| removal in `shift` | slack at least 0 | met in sign-off; the ECO's shift session took it from -0.504 ns to +0.342 ns at ss | r15 |
 | `clk_samp` insertion delay and skew at ss | 3.5 ns, 0.7 ns | **4.277 ns and 1.083 ns over all sinks, 4.180 ns and 0.985 ns over the flops (missed)**; best 3.647 ns and 0.861 ns in r09 | r15 |
 | clock pin slew (sign-off's clocks check) | 150 ps at tt | **480 ps, 69 of 4,929 pins over (missed)** | r15 |
 | port budgets and skew at the port registers | the specification's | budgets met; **`clk_samp` port skew 0.508 ns on one of 72 registers against 0.5 (missed)** | r15 |

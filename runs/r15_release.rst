@@ -1,7 +1,7 @@
 r15: release build and release 1.0
 ==================================
 
-``make signoff`` ran once in a clean clone of commit c73aa86, with ``build/`` linked to an empty folder under ``/var/cache``, on a machine with 15 cores. It built every stage from synthesis to the GDS, the ECO stage with both sessions included, wrote the hand-off views and read each one back, ran the whole sign-off and then the project's own checks. While it ran, ``make`` was held once, from the start of the views stage (whose first step went on) for 16 minutes, while a sign-off run of the clocks, electrical, slack and antenna checks alone read the final database (with its own ``--out``); the clone was then brought forward to fce6e7b, whose changes since c73aa86 are ``signoff/pending`` and files under ``doc/`` and ``runs/``, none of which a stage reads; sign-off read the pending rows of fce6e7b. Release 1.0 is the tag ``v1.0`` on the commit that adds this record, whose stage inputs equal c73aa86's and whose pending rows are the ones that sign-off read.
+``make signoff`` ran once in a clean clone of commit c73aa86, with ``build/`` linked to an empty folder under ``/var/cache``, on a machine with 15 cores. It built every stage from synthesis to the GDS, the ECO stage with both sessions included, wrote the hand-off views and read each one back, ran the whole sign-off and then the project's own checks. While it ran, ``make`` was held once, from the start of the views stage (whose first step went on) for 16 minutes, while a sign-off run of the clocks, electrical, slack and antenna checks alone read the final database (with its own ``--out``); the clone was then brought forward to fce6e7b, whose changes since c73aa86 are ``signoff/pending`` and files under ``doc/`` and ``runs/``, none of which a stage reads; sign-off read the pending rows of fce6e7b. Release 1.0 is the tag ``v1.0``, on a later commit of the same branch whose stage inputs equal c73aa86's and whose pending rows are the ones that sign-off read.
 
 A second clone of c73aa86 ran the same stages alongside, with ``ECO_MODES=func``, and was stopped in its ECO stage. Its figures before the ECO equal r14's to the last digit (setup +0.049 ns, 778 electrical lines), and r15's do not (+0.088 ns, 780): the two clock tree databases already differ in content though their reports agree, and the global route stage then mirrored 18,290 cells in one and 18,291 in the other and gave different diodes to different nets. The stages are repeatable in their reports up to the tree and close after it, not bit for bit, at a fixed thread count on this machine.
 

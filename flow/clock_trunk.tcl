@@ -196,16 +196,56 @@ dict for {unit loads} $unit_loads {
     }
 }
 
+# A clock gate whose registers lie in more than one zone, or spread over
+# more than the gate spread within one, gets a copy for each further part, on
+# the same enable and test enable, and each copy stands among its own
+# registers. A single gate drove them through root buffers
+# beside it whose wires crossed an SRAM row (met1 to met4 are blocked over
+# the macros), and the router's detours made those branches the latest at
+# global route (r17 study: u_reg_port.nco_word, 5.61 ns at ss, behind a root
+# buffer with 0.78 ns of slew, on a branch that the placement estimate had
+# found early and padded). Within one zone, a root buffer beside the gate
+# that drove taps 1 mm apart reached 0.96 ns of slew at ss (r17 study,
+# u_corrector.u_gate_port).
 set gate_cell [[ord::get_db] findMaster $clock_gate_cell]
 foreach inst $gates {
-    set flops {}
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[$iterm isInputSignal]} { lappend flops [$iterm getInst] }
-    }
-    lassign [free_spot {*}[centroid $flops]] x y
     $inst swapMaster $gate_cell
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    dict set branches [$inst getName] [list gate [list $x $y] [list [$inst findITerm CLK]]]
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set flops {}
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isInputSignal]} { lappend flops $iterm }
+    }
+    set groups {}
+    dict for {zone zone_flops} [by_zone $flops] {
+        set part 0
+        foreach group [partition $zone_flops [expr {$tap_group_size * $taps_per_root}] $max_gate_spread_um] {
+            lappend groups [list ${zone}_$part [llength $group] $group]
+            incr part
+        }
+    }
+    set first 1
+    foreach entry [lsort -integer -decreasing -index 1 $groups] {
+        lassign $entry zone count pins
+        if {$first} {
+            set gate $inst
+            set first 0
+        } else {
+            set gate [odb::dbInst_create $block $gate_cell "[$inst getName]_$zone"]
+            foreach term {GATE SCE} { [$gate findITerm $term] connect [[$inst findITerm $term] getNet] }
+            set net [odb::dbNet_create $block "[$gated_net getName]_$zone"]
+            $net setSigType CLOCK
+            foreach iterm $pins {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            [$gate findITerm GCLK] connect $net
+            puts "cts: [$inst getName] copied for its [llength $pins] registers in the $zone zone"
+        }
+        lassign [free_spot {*}[centroid [lmap iterm $pins { $iterm getInst }]]] x y
+        $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $gate setPlacementStatus PLACED
+        dict set branches [$gate getName] [list gate [list $x $y] [list [$gate findITerm CLK]]]
+    }
 }
 
 # An SRAM clock buffer stands outside the macro beside its pin, so that the

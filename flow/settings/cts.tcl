@@ -15,6 +15,9 @@ set tap_group_size 112
 # 250 um at most.
 set max_tap_spread_um 250
 set taps_per_root 4
+# A clock gate's registers spread 500 um at most: a root buffer beside the
+# gate then drives at most some 0.15 pF of wire to its taps.
+set max_gate_spread_um 500
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set sram_clock_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_wire_ff_per_um 0.215    ;# met3, as the platform estimates clock wires

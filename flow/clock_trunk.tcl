@@ -353,7 +353,13 @@ dict for {region names} $regions {
             set x [mean [lmap entry $part { lindex $entry 0 }]]
             set y [mean [lmap entry $part { lindex $entry 1 }]]
             set net [add_clock_buffer clk_samp_${region}_tree${level}_$index $trunk_buffer {} {} $x $y]
-            lappend trunk_nets $net
+            # The lowest level's nets, which end on the branches, keep the
+            # default rule. At double width and spacing as well, the clock
+            # nets overflowed met4 by one track in the column channel between
+            # u_fft_inv.u_bank1 and u_reorder, where registers stand beside
+            # their SRAM pins (r18, GRT-0116); without the rule there, global
+            # route had no overflow (r18 study).
+            if {$level > 0} { lappend trunk_nets $net }
             lappend loads [part_pf $part]
             foreach entry $part {
                 set item [lindex $entry 2]

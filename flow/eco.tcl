@@ -240,6 +240,15 @@ if {[catch { detailed_route -output_drc $out/${mode}_drc.rpt -verbose 1 } messag
 set markers [count_markers $out/${mode}_drc.rpt]
 step_done detailed_route
 
+# The free sites beside added and resized cells served the route above, and
+# the antenna repair's diodes may take them: with the padding kept, a diode
+# beside a resized buffer failed the placement check (r19, DPL-0011 on
+# place6621).
+foreach name $changed {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} { dpl::set_padding_inst $inst 0 0 }
+}
+
 set round 0
 while {[set antennas [check_antennas -report_file $out/${mode}_antenna.rpt]] && $round < $eco_antenna_rounds} {
     incr round
@@ -254,10 +263,6 @@ while {[set antennas [check_antennas -report_file $out/${mode}_antenna.rpt]] && 
 
 # FILL
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-foreach name $changed {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} { dpl::set_padding_inst $inst 0 0 }
-}
 filler_placement $fill_cells
 global_connect
 if {[catch { check_placement -verbose } message]} { fail "placement is not legal after fill: $message" }

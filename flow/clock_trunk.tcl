@@ -56,7 +56,7 @@ proc add_clock_buffer {name master input_net loads x y} {
         $iterm disconnect
         $iterm connect $net
     }
-    if {$input_net ne ""} { [$inst findITerm A] connect $input_net }
+    [$inst findITerm A] connect $input_net
     [$inst findITerm X] connect $net
     return $net
 }
@@ -127,42 +127,19 @@ proc region_of {x} {
 }
 
 # Halves of a set of sink pins, split across the wider side of their spread,
-# until no part has more than the given number and, where a spread is given,
-# none spreads over that many microns (half the perimeter of the pins' box).
-# A part that is split for its spread alone is cut at the widest gap between
-# its pins, so that pins in separate clusters part first.
-proc partition {iterms size {spread 0}} {
-    set count [llength $iterms]
-    if {$count <= 1} { return [list $iterms] }
+# until no part has more than the given number.
+proc partition {iterms size} {
+    if {[llength $iterms] <= $size} { return [list $iterms] }
     set places {}
     foreach iterm $iterms {
         lappend places [list {*}[[$iterm getInst] getLocation] $iterm]
     }
     set xs [lmap place $places { lindex $place 0 }]
     set ys [lmap place $places { lindex $place 1 }]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set too_many [expr {$count > $size}]
-    set too_wide [expr {$spread > 0 && [microns [expr {$width + $height}]] > $spread}]
-    if {!$too_many && !$too_wide} { return [list $iterms] }
-    set axis [expr {$width >= $height ? 0 : 1}]
-    set ordered [lsort -integer -index $axis $places]
-    if {$too_many} {
-        set half [expr {$count / 2}]
-    } else {
-        set half 1
-        set widest -1
-        for {set index 1} {$index < $count} {incr index} {
-            set gap [expr {[lindex $ordered $index $axis] - [lindex $ordered [expr {$index - 1}] $axis]}]
-            if {$gap > $widest} {
-                set widest $gap
-                set half $index
-            }
-        }
-    }
-    set sorted [lmap place $ordered { lindex $place 2 }]
-    return [concat [partition [lrange $sorted 0 [expr {$half - 1}]] $size $spread] \
-        [partition [lrange $sorted $half end] $size $spread]]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lmap place [lsort -integer -index $axis $places] { lindex $place 2 }]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [partition [lrange $sorted 0 [expr {$half - 1}]] $size] [partition [lrange $sorted $half end] $size]]
 }
 
 # BRANCHES
@@ -188,7 +165,7 @@ set branches {}
 dict for {unit loads} $unit_loads {
     dict for {zone zone_loads} [by_zone $loads] {
         set part 0
-        foreach group [partition $zone_loads $tap_group_size $max_tap_spread_um] {
+        foreach group [partition $zone_loads $tap_group_size] {
             set location [free_spot {*}[centroid [lmap iterm $group { $iterm getInst }]]]
             dict set branches tap_${unit}_${zone}_$part [list tap $location $group]
             incr part
@@ -196,72 +173,30 @@ dict for {unit loads} $unit_loads {
     }
 }
 
-# A clock gate whose registers lie in more than one zone, or spread over
-# more than the gate spread within one, gets a copy for each further part, on
-# the same enable and test enable, and each copy stands among its own
-# registers. A single gate drove them through root buffers
-# beside it whose wires crossed an SRAM row (met1 to met4 are blocked over
-# the macros), and the router's detours made those branches the latest at
-# global route (r17 study: u_reg_port.nco_word, 5.61 ns at ss, behind a root
-# buffer with 0.78 ns of slew, on a branch that the placement estimate had
-# found early and padded). Within one zone, a root buffer beside the gate
-# that drove taps 1 mm apart reached 0.96 ns of slew at ss (r17 study,
-# u_corrector.u_gate_port).
 set gate_cell [[ord::get_db] findMaster $clock_gate_cell]
 foreach inst $gates {
-    $inst swapMaster $gate_cell
-    set gated_net [[$inst findITerm GCLK] getNet]
     set flops {}
-    foreach iterm [$gated_net getITerms] {
-        if {[$iterm isInputSignal]} { lappend flops $iterm }
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend flops [$iterm getInst] }
     }
-    set groups {}
-    dict for {zone zone_flops} [by_zone $flops] {
-        set part 0
-        foreach group [partition $zone_flops [expr {$tap_group_size * $taps_per_root}] $max_gate_spread_um] {
-            lappend groups [list ${zone}_$part [llength $group] $group]
-            incr part
-        }
-    }
-    set first 1
-    foreach entry [lsort -integer -decreasing -index 1 $groups] {
-        lassign $entry zone count pins
-        if {$first} {
-            set gate $inst
-            set first 0
-        } else {
-            set gate [odb::dbInst_create $block $gate_cell "[$inst getName]_$zone"]
-            foreach term {GATE SCE} { [$gate findITerm $term] connect [[$inst findITerm $term] getNet] }
-            set net [odb::dbNet_create $block "[$gated_net getName]_$zone"]
-            $net setSigType CLOCK
-            foreach iterm $pins {
-                $iterm disconnect
-                $iterm connect $net
-            }
-            [$gate findITerm GCLK] connect $net
-            puts "cts: [$inst getName] copied for its [llength $pins] registers in the $zone zone"
-        }
-        lassign [free_spot {*}[centroid [lmap iterm $pins { $iterm getInst }]]] x y
-        $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-        $gate setPlacementStatus PLACED
-        dict set branches [$gate getName] [list gate [list $x $y] [list [$gate findITerm CLK]]]
-    }
+    lassign [free_spot {*}[centroid $flops]] x y
+    $inst swapMaster $gate_cell
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    dict set branches [$inst getName] [list gate [list $x $y] [list [$inst findITerm CLK]]]
 }
 
-# An SRAM clock buffer stands outside the macro beside its pin, so that the
-# pin's own net is short. clk0 is on the macro's far edge from the channel:
-# r15's buffers stood on the channel side and drove the wire round the macro,
-# which put those pins at up to 0.35 ns of slew at tt once routed. The feeder
-# tree reaches the buffer in the strip instead, from a driver at the middle
-# of the branches around it.
+# An SRAM clock buffer stands at the macro's edge on the channel side and
+# drives the wire round the macro itself, which keeps that wire off the trunk.
+# Placed beside a pin on the far side instead, it left the detour on a feeder,
+# and every branch of that feeder came later at global route.
 foreach iterm $sram_pins {
     set macro [$iterm getInst]
     set box [$macro getBBox]
     lassign [center [$iterm getBBox]] x y
-    if {$y - [$box yMin] < [$box yMax] - $y} {
-        set y [expr {[microns [$box yMin]] - $macro_halo}]
-    } else {
+    if {[lindex [center $box] 1] < [lindex [center $core] 1]} {
         set y [expr {[microns [$box yMax]] + $macro_halo}]
+    } else {
+        set y [expr {[microns [$box yMin]] - $macro_halo}]
     }
     set name sram_[string map {. _} [$macro getName]]_[[$iterm getMTerm] getName]
     dict set branches $name [list sram [list [microns $x] $y] [list $iterm]]
@@ -273,20 +208,10 @@ set root_net [add_clock_buffer clk_samp_root $trunk_buffer $port_net [$port_net 
 set trunk_nets [list $root_net]
 
 # FEEDERS
-# Each region is fed by a tree over its branches, built from the bottom. The
-# branches are grouped into parts whose wire from a driver at their middle
-# stays within the feeder load, by halving across the wider side; those
-# drivers are grouped the same way, and so on up to one driver, the region's
-# top. A feeder beside the root takes the region's wire, so that the root
-# itself drives only the feeders' inputs, and repeaters carry it north up the
-# strip and then east along the middle channel to the top, none with more
-# wire than the feeder load allows. Every branch of a region is then the same
-# number of stages from the root. r15's feeders were stars instead: all
-# drivers of a region's last stage stood at one place, each with its own
-# long wire (0.45 pF, up to 1.06 ns of slew at ss), and splitting the taps
-# (r16) made those wires more and longer. A clock gate has a driver to itself
-# in the lowest level, since its clock pin counts against sign-off's clock
-# pin slew.
+# Each region has a feeder beside the root, so that the root itself drives
+# only their inputs. A region too far for its branches to stay within the
+# feeder load gets repeaters on its way, north up the strip and then east
+# along the middle channel.
 set regions {}
 dict for {name branch} $branches {
     lassign $branch kind location
@@ -302,94 +227,94 @@ proc path_point {from_x from_y to_x to_y distance} {
     return [list [expr {$from_x + ($to_x > $from_x ? $run : -$run)}] $to_y]
 }
 
-proc wire_pf {length} { return [expr {$length * $::clock_wire_ff_per_um / 1000.0}] }
-
-proc mean {values} { return [expr {[::tcl::mathop::+ {*}$values] / double([llength $values])}] }
-
-# Load on a driver at the middle of a set of points ({x y} in microns): the
-# wire across their bounding box and their inputs.
-proc part_pf {points} {
-    set xs [lmap point $points { lindex $point 0 }]
-    set ys [lmap point $points { lindex $point 1 }]
-    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    return [expr {[wire_pf $span] + [llength $points] * $::trunk_pin_pf}]
+proc along {axis first second} {
+    set a [lindex [dict get $::branches $first] 1 $axis]
+    set b [lindex [dict get $::branches $second] 1 $axis]
+    return [expr {$a < $b ? -1 : ($a > $b ? 1 : 0)}]
 }
 
-# Parts of a list of {x y item} entries, halved across the wider side of
-# their spread until each part is within the feeder load.
-proc feeder_parts {entries} {
-    if {[llength $entries] <= 1 || [part_pf $entries] <= $::feeder_load_pf} { return [list $entries] }
-    set xs [lmap entry $entries { lindex $entry 0 }]
-    set ys [lmap entry $entries { lindex $entry 1 }]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set ordered [lsort -real -index $axis $entries]
-    set half [expr {[llength $ordered] / 2}]
-    return [concat [feeder_parts [lrange $ordered 0 [expr {$half - 1}]]] [feeder_parts [lrange $ordered $half end]]]
+proc wire_pf {length} { return [expr {$length * $::clock_wire_ff_per_um / 1000.0}] }
+
+# Load on a driver at x y that runs one wire to a set of branches, counted as
+# the wire to their bounding box and across it, and their inputs.
+proc run_pf {x y names} {
+    set xs {}
+    set ys {}
+    foreach name $names {
+        lassign [lindex [dict get $::branches $name] 1] branch_x branch_y
+        lappend xs $branch_x
+        lappend ys $branch_y
+    }
+    set left [tcl::mathfunc::min {*}$xs]
+    set right [tcl::mathfunc::max {*}$xs]
+    set bottom [tcl::mathfunc::min {*}$ys]
+    set top [tcl::mathfunc::max {*}$ys]
+    set reach [expr {max(0, $left - $x, $x - $right) + max(0, $bottom - $y, $y - $top)}]
+    return [expr {[wire_pf [expr {$reach + $right - $left + $top - $bottom}]] + [llength $names] * $::trunk_pin_pf}]
+}
+
+proc runs {names count} {
+    set size [expr {int(ceil([llength $names] / double($count)))}]
+    set found {}
+    for {set start 0} {$start < [llength $names]} {incr start $size} {
+        lappend found [lrange $names $start [expr {$start + $size - 1}]]
+    }
+    return $found
 }
 
 set branch_nets {}
-set segment_um [expr {($feeder_load_pf - $trunk_pin_pf) * 1000.0 / $clock_wire_ff_per_um}]
 dict for {region names} $regions {
-    # Lowest level: clock gates alone, the other branches in parts.
-    set entries {}
-    set parts {}
+    set xs {}
+    set ys {}
     foreach name $names {
         lassign [lindex [dict get $branches $name] 1] x y
-        if {[lindex [dict get $branches $name] 0] eq "gate"} {
-            lappend parts [list [list $x $y $name]]
-        } else {
-            lappend entries [list $x $y $name]
-        }
+        lappend xs $x
+        lappend ys $y
     }
-    if {[llength $entries]} { lappend parts {*}[feeder_parts $entries] }
-    # Each level's parts get a driver at their middle; the drivers are the
-    # next level's entries. Loads are wired once the level above is known.
-    set level 0
-    set loads {}
-    while 1 {
-        set next {}
-        set index 0
-        foreach part $parts {
-            set x [mean [lmap entry $part { lindex $entry 0 }]]
-            set y [mean [lmap entry $part { lindex $entry 1 }]]
-            set net [add_clock_buffer clk_samp_${region}_tree${level}_$index $trunk_buffer {} {} $x $y]
-            # The lowest level's nets, which end on the branches, keep the
-            # default rule. At double width and spacing as well, the clock
-            # nets overflowed met4 by one track in the column channel between
-            # u_fft_inv.u_bank1 and u_reorder, where registers stand beside
-            # their SRAM pins (r18, GRT-0116); without the rule there, global
-            # route had no overflow (r18 study).
-            if {$level > 0} { lappend trunk_nets $net }
-            lappend loads [part_pf $part]
-            foreach entry $part {
-                set item [lindex $entry 2]
-                if {$level == 0} {
-                    dict set branch_nets $item $net
-                } else {
-                    [$item findITerm A] connect $net
-                }
-            }
-            lappend next [list $x $y [$block findInst clk_samp_${region}_tree${level}_$index]]
-            incr index
-        }
-        incr level
-        if {[llength $next] == 1} break
-        set parts [feeder_parts $next]
-        # Drivers too far apart for any two to share a part go on one.
-        if {[llength $parts] == [llength $next]} { set parts [list $next] }
+    set near_x [expr {min(max($pin_x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}]
+    set near_y [expr {min(max($pin_y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
+    set reach [expr {abs($near_x - $pin_x) + abs($near_y - $pin_y)}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+
+    # The last stage stands as near the root as lets every branch, alone on a
+    # driver, stay within the feeder load. Each stage before it costs a buffer
+    # delay on every path into the region.
+    for {set stages 1} {$stages < $max_feeder_stages} {incr stages} {
+        set place [path_point $pin_x $pin_y $near_x $near_y [expr {$reach * ($stages - 1) / double($stages)}]]
+        set worst [tcl::mathfunc::max {*}[lmap name $names { run_pf {*}$place [list $name] }]]
+        if {$worst <= $feeder_load_pf} break
     }
-    lassign [lindex $next 0] top_x top_y top
-    set reach [expr {abs($top_x - $pin_x) + abs($top_y - $pin_y)}]
-    set hops [expr {max(1, int(ceil($reach / $segment_um)))}]
+
     set net $root_net
-    for {set hop 0} {$hop < $hops} {incr hop} {
-        set place [path_point $pin_x $pin_y $top_x $top_y [expr {$reach * $hop / double($hops)}]]
-        set net [add_clock_buffer clk_samp_${region}_feed$hop $trunk_buffer $net {} {*}$place]
+    for {set stage 0} {$stage < $stages - 1} {incr stage} {
+        set place [path_point $pin_x $pin_y $near_x $near_y [expr {$reach * $stage / double($stages)}]]
+        set net [add_clock_buffer clk_samp_${region}_feed$stage $trunk_buffer $net {} {*}$place]
         lappend trunk_nets $net
     }
-    [$top findITerm A] connect $net
-    puts [format "cts: %s region, %d branches, top %.0f um from the root, %d repeaters, %d levels, up to %.2f pF a driver" \
-        $region [llength $names] $reach $hops $level [tcl::mathfunc::max {*}$loads]]
+
+    # The last stage is split into drivers side by side, each with its own
+    # wire to a run of branches in order along the region's longer side, until
+    # no driver carries more than the feeder load. That load bounds the slew
+    # at the clock gates, whose delay grows with it.
+    set place [path_point $pin_x $pin_y $near_x $near_y [expr {$reach * ($stages - 1) / double($stages)}]]
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set ordered [lsort -command [list along $axis] $names]
+    for {set drivers 1} {$drivers < [llength $ordered]} {incr drivers} {
+        set worst [tcl::mathfunc::max {*}[lmap run [runs $ordered $drivers] { run_pf {*}$place $run }]]
+        if {$worst <= $feeder_load_pf} break
+    }
+    set driver 0
+    set loads {}
+    foreach run [runs $ordered $drivers] {
+        set feed [add_clock_buffer clk_samp_${region}_feed${stage}_$driver $trunk_buffer $net {} {*}$place]
+        lappend trunk_nets $feed
+        lappend loads [run_pf {*}$place $run]
+        foreach name $run { dict set branch_nets $name $feed }
+        incr driver
+    }
+    puts [format "cts: %s region, %d branches, %.0f um away, spread %.0f um, %d stages, %d drivers at the last with up to %.2f pF" \
+        $region [llength $names] $reach [expr {$width + $height}] $stages $driver [tcl::mathfunc::max {*}$loads]]
 }
 
 # BRANCH BUFFERS
@@ -422,7 +347,7 @@ dict for {name branch} $branches {
                 if {[$iterm isInputSignal]} { lappend flops $iterm }
             }
             set zones [by_zone $flops]
-            if {[dict size $zones] == 1 && [llength [partition $flops $tap_group_size $max_tap_spread_um]] == 1} {
+            if {[llength $flops] <= $tap_group_size && [dict size $zones] == 1} {
                 lappend tree_nets [$gated_net getName]
                 continue
             }
@@ -436,7 +361,7 @@ dict for {name branch} $branches {
                 foreach share [partition $zone_flops [expr {$tap_group_size * $taps_per_root}]] {
                     set gate_net [add_clock_buffer clk_samp_${gate_name}_root$root $trunk_buffer $gated_net {} {*}$location]
                     incr root
-                    foreach group [partition $share $tap_group_size $max_tap_spread_um] {
+                    foreach group [partition $share $tap_group_size] {
                         set tap_name clk_samp_${gate_name}_tap$part
                         set tap_location [free_spot {*}[centroid [lmap iterm $group { $iterm getInst }]]]
                         lappend tree_nets [[add_clock_buffer $tap_name $trunk_buffer $gate_net $group {*}$tap_location] getName]

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below was made with ``make`` from the committed scripts, at 4 OpenROAD threads (8 for detailed routing), except r05, r07, r11, r13 and r16, which ran on scratch copies, and r10, whose GDS rule was run by hand on r09's final results. r12 ran only the RTL checks. Setup slack is at ss_100C_1v60 with 5% derates (10% on the SRAMs) and 375 ps of uncertainty, with ideal clocks before the tree and propagated clocks after it. Hold is judged only after the tree.
+Every run below was made with ``make`` from the committed scripts, at 4 OpenROAD threads (8 for detailed routing), except r05, r07, r11, r13 and r16 and the studies in the r17 record, which ran on scratch copies, and r10, whose GDS rule was run by hand on r09's final results. r12 ran only the RTL checks. Setup slack is at ss_100C_1v60 with 5% derates (10% on the SRAMs) and 375 ps of uncertainty, with ideal clocks before the tree and propagated clocks after it. Hold is judged only after the tree.
 
 .. list-table::
    :header-rows: 1
@@ -142,5 +142,32 @@ Every run below was made with ``make`` from the committed scripts, at 4 OpenROAD
      - not recorded
      - not run
      - clock pins over 150 ps at tt 0 and 1 (placement estimate); ``clk_samp`` skew 1.693 and 2.098 at global route
+   * - r17
+     - ``TAPS`` = 32, c1e8886
+     - detailed route from an empty build; stopped in the ECO
+     - -1.762 in the ECO's extraction, before repair
+     - not recorded
+     - -1.417 at ss in the ECO's extraction, before repair
+     - 0
+     - router 0, antenna 0
+     - ``clk_samp`` 3.447 to 4.977 ns at global route (skew 1.531)
+   * - r18
+     - ``TAPS`` = 32, bbc9bfa
+     - global route from an empty build; stopped by GRT-0116
+     - +0.149 after the tree
+     - 0
+     - +0.127 at ff after the tree
+     - 27 (one gcell of met4)
+     - not run
+     - ``clk_samp`` 3.767 to 4.440 ns after the tree (skew 0.672)
+   * - r19
+     - ``TAPS`` = 32, 63aeee0, ECO from 9b60555
+     - GDS from an empty build, ECO (``func`` and ``shift``), views, sign-off (partly reported); not taken
+     - +0.235 at final, +0.002 in the ECO's extraction
+     - 0
+     - -0.006 at ff at final, +0.060 in the ECO's extraction; slack passes in sign-off
+     - 0
+     - router 0, antenna 0; drc and lvs not reported
+     - clock pin slew met; 89 slew pins; ``clk_samp`` 3.457 to 5.413 ns at final (skew 1.956)
 
-Records: r01 (first synthesis and the choice of ``TAPS``), r02 (placement on the designed floorplan), r03 (mutants and the tests that answered them), r04 (first clock tree and routing pass), r05 (designed clock trunk, first attempt), r06 (logic checks on the clock-tree netlist), r07 (spread placement and the first converged detailed route), r08 (designed clock trunk in the flow), r09 (first routed GDS and the whole sign-off run), r10 (NPC gaps merged in the GDS stage), r11 (third clock tree attempt: slew and routed balance), r12 (gated clock check), r13 (ECO stage trials), r14 (closure build, functional ECO session), r15 (release build and release 1.0), r16 (clock pin slew: cause and tree trials).
+Records: r01 (first synthesis and the choice of ``TAPS``), r02 (placement on the designed floorplan), r03 (mutants and the tests that answered them), r04 (first clock tree and routing pass), r05 (designed clock trunk, first attempt), r06 (logic checks on the clock-tree netlist), r07 (spread placement and the first converged detailed route), r08 (designed clock trunk in the flow), r09 (first routed GDS and the whole sign-off run), r10 (NPC gaps merged in the GDS stage), r11 (third clock tree attempt: slew and routed balance), r12 (gated clock check), r13 (ECO stage trials), r14 (closure build, functional ECO session), r15 (release build and release 1.0), r16 (clock pin slew: cause and tree trials), r17 and r18 (region feeders as trees and clock gate copies), r19 (closure build with the feeder trees).

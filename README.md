@@ -4,7 +4,7 @@ Pelite-DDC is the digital downconverter and blind I/Q image corrector of a satel
 
 ![Routed layout, run r15](runs/r15_final.png)
 
-**Status: not signed off.** Run r15 built the block with one `make signoff` from an empty build folder at commit c73aa86, ECO stage with both sessions included, and sign-off printed **SIGNOFF OPEN: 27 checks passed, clocks and electrical open**. Antenna, DRC, LVS, setup, hold, removal, capacitance, IR drop and the logic checks pass. The misses are 31 slew pins at ss, clock pin slew at tt, one port register's skew, and the `clk_samp` insertion and skew over every sink, each with a row in `signoff/pending` and listed below. Release 1.0 (tag `v1.0`) is this build, with its hand-off views, each read back. `runs/r15_release.rst` gives the run's sign-off lines, the project's own checks and the read-back lines, and how the run went; `runs/signoff.csv` holds the figures that it recorded.
+**Status: not signed off.** Run r15 built the block with one `make signoff` from an empty build folder at commit c73aa86, ECO stage with both sessions included, and sign-off printed **SIGNOFF OPEN: 27 checks passed, clocks and electrical open**. Antenna, DRC, LVS, setup, hold, removal, capacitance, IR drop and the logic checks pass. The misses are 31 slew pins at ss, clock pin slew at tt, one port register's skew, and the `clk_samp` insertion and skew over every sink, each with a row in `signoff/pending` and listed below. Release 1.0 (tag `v1.0`) is this build, with its hand-off views, each read back. The flow on `main` is r15's with one change in the ECO stage (9b60555: the free sites beside repaired cells are given back before the antenna rounds), which r19 needed and which has not run with r15's tree. `runs/r15_release.rst` gives the run's sign-off lines, the project's own checks and the read-back lines, and how the run went; `runs/signoff.csv` holds the figures that it recorded.
 
 ## Targets and results
 
@@ -44,7 +44,7 @@ The RTL is frozen at commit 53c95b4, the last change to `rtl/` and `design.json`
 
 - After the ECO, 31 pins are over the 1 ns slew limit at ss (worst 1.063 ns), down from 1,414 in r09 and 42 in r14. Most are on `clk_samp` feeder nets, which the tree stage sizes to 0.45 pF and which the ECO's design repair leaves alone as clock nets; the rest are on a few long signal nets behind the repair's own wire buffers.
 - The `clk_samp` tree misses its limits at ss (4.277 ns insertion and 1.083 ns skew over all sinks; the latest sink is an SRAM clock pin), worse than r09 (3.647 ns and 0.861 ns). The registers held beside their SRAM pins since r14 moved sinks away from the trunk, and the tree was not designed again for them. r05, r08 and r11 were the three designed trees, so the target stays listed with its best figure. The skew also puts one port register 0.508 ns from the mean, against 0.5 ns.
-- 69 clock pins are over 150 ps of slew at tt (worst 480 ps). r16 found the cause in r15's routed tree: leaf nets whose sinks spread over 300 um (a unit's SRAM registers at several macros on one tap), two clock gate pins on feeder nets and the SRAM `clk0` pins. Splitting the taps by spread cleared the slew on placement estimates but made the tree up to 1.2 ns later at global route, because each region's feeders are a star from one place; they have to become trees first.
+- 69 clock pins are over 150 ps of slew at tt (worst 480 ps). r16 found the cause in r15's routed tree: leaf nets whose sinks spread over 300 um (a unit's SRAM registers at several macros on one tap), two clock gate pins on feeder nets and the SRAM `clk0` pins. r19 built the region feeders as trees from the bottom, split the taps by spread, put the SRAM clock buffers beside their pins and gave far-flung clock gates copies; its sign-off met the clock pin slew (0 pins over), but its routed `clk_samp` tree came out at 3.457 to 5.413 ns (skew 1.956 ns), with port skew 0.773 ns and 89 slew pins at ss, so the flow went back to r15's tree (r17 and r19 records). A study with at most four loads a feeder net reached r15's skew at global route (1.035 ns); it has not been built.
 - The stages are not bit-for-bit repeatable at a fixed thread count on this machine: two clean builds of one commit wrote different clock tree and global route databases, and their figures before the ECO differ by 0.04 ns of setup (r15 record).
 - The incremental route after an ECO repair stuck at a fixed count of shorts in four tries on this placement (r13, r14), so each ECO session routes the whole block again, about 40 minutes.
 - Four mutants survive sign-off's mutants check because no legal stimulus shows them at the ports; r03 gives the reason for each. Survivor 15 is caught by the gated clock check (r12), which runs outside sign-off because sign-off's design check rejects a bench that reaches inside the design.

@@ -13,6 +13,7 @@ TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))[
 RTL_FILES := $(call design,["files"])
 RTL_INCLUDES := $(call design,["inc"])
 RTL_HEADERS := $(wildcard $(addsuffix /*.vh,$(RTL_INCLUDES)) $(addsuffix /*.svh,$(RTL_INCLUDES)))
+CLOCK_PORTS := $(shell python3 -c 'import json; print(" ".join(clock["port"] for clock in json.load(open("$(DESIGN_JSON)"))["clocks"]))')
 
 # KIT
 PDK_LIBS := $(PDK_ROOT)/sky130A/libs.ref
@@ -85,6 +86,9 @@ endef
 time_log = /usr/bin/time -f "$(1): %e s, %M kB peak" -o $(BUILD)/$(1)/time.txt
 
 # CELL LIST
+AUDIT = python3 scripts/audit_cells.py --list $(CELL_LIST) $(addprefix --liberty ,$(LIB_SLOW) $(LIB_TYPICAL) $(LIB_FAST)) \
+	$(addprefix --clock ,$(CLOCK_PORTS))
+
 $(BUILD)/cells/inputs.sha256: scripts/cell_list.py $(LIB_SLOW) $(LIB_TYPICAL) $(LIB_FAST) FORCE
 	$(call stamp)
 
@@ -115,7 +119,7 @@ $(BUILD)/synth/inputs.sha256: flow/synth.tcl flow/settings/synth.tcl $(DESIGN_JS
 
 $(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha256
 	$(call time_log,synth) $(YOSYS) -q -l $(BUILD)/synth/synth.log -c flow/synth.tcl > /dev/null
-	python3 scripts/audit_cells.py --list $(CELL_LIST) $@ | tee $(BUILD)/synth/audit.txt
+	$(AUDIT) $@ | tee $(BUILD)/synth/audit.txt
 
 # FLOORPLAN
 $(BUILD)/floorplan/inputs.sha256: flow/floorplan.tcl flow/common.tcl flow/settings/floorplan.tcl $(SYNTH_NETLIST) \
@@ -124,7 +128,7 @@ $(BUILD)/floorplan/inputs.sha256: flow/floorplan.tcl flow/common.tcl flow/settin
 
 $(FLOORPLAN_DB): $(BUILD)/floorplan/inputs.sha256
 	$(call time_log,floorplan) $(OPENROAD) -log $(BUILD)/floorplan/floorplan.log flow/floorplan.tcl > /dev/null
-	python3 scripts/audit_cells.py --list $(CELL_LIST) $(BUILD)/floorplan/$(TOP).v | tee $(BUILD)/floorplan/audit.txt
+	$(AUDIT) $(BUILD)/floorplan/$(TOP).v | tee $(BUILD)/floorplan/audit.txt
 
 # PLACEMENT
 $(BUILD)/place/inputs.sha256: flow/place.tcl flow/sram_registers.tcl flow/scan_chains.tcl flow/common.tcl flow/settings/floorplan.tcl flow/settings/place.tcl $(FLOORPLAN_DB) \
@@ -133,7 +137,7 @@ $(BUILD)/place/inputs.sha256: flow/place.tcl flow/sram_registers.tcl flow/scan_c
 
 $(PLACE_DB): $(BUILD)/place/inputs.sha256
 	$(call time_log,place) $(OPENROAD) -log $(BUILD)/place/place.log flow/place.tcl > /dev/null
-	python3 scripts/audit_cells.py --list $(CELL_LIST) $(BUILD)/place/$(TOP).v | tee $(BUILD)/place/audit.txt
+	$(AUDIT) $(BUILD)/place/$(TOP).v | tee $(BUILD)/place/audit.txt
 
 $(BUILD)/place/placed.png: $(PLACE_DB) flow/image.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(BUILD)/place/image.log flow/image.tcl > /dev/null
@@ -146,7 +150,7 @@ $(BUILD)/cts/inputs.sha256: flow/cts.tcl flow/clock_trunk.tcl flow/report.tcl fl
 
 $(CTS_DB): $(BUILD)/cts/inputs.sha256
 	$(call time_log,cts) $(OPENROAD) -log $(BUILD)/cts/cts.log flow/cts.tcl > /dev/null
-	python3 scripts/audit_cells.py --list $(CELL_LIST) $(BUILD)/cts/$(TOP).v | tee $(BUILD)/cts/audit.txt
+	$(AUDIT) $(BUILD)/cts/$(TOP).v | tee $(BUILD)/cts/audit.txt
 
 # GLOBAL ROUTING
 $(BUILD)/groute/inputs.sha256: flow/groute.tcl flow/report.tcl flow/common.tcl \
@@ -164,7 +168,7 @@ $(BUILD)/route/inputs.sha256: flow/route.tcl flow/common.tcl flow/settings/floor
 
 $(ROUTE_DB): $(BUILD)/route/inputs.sha256
 	THREADS=$(ROUTE_THREADS) $(call time_log,route) $(OPENROAD_ROUTE) -log $(BUILD)/route/route.log flow/route.tcl > /dev/null
-	python3 scripts/audit_cells.py --list $(CELL_LIST) $(BUILD)/route/$(TOP).v | tee $(BUILD)/route/audit.txt
+	$(AUDIT) $(BUILD)/route/$(TOP).v | tee $(BUILD)/route/audit.txt
 
 # ECO
 # Repair on the routed wires with the functional constraints and then with
@@ -207,7 +211,7 @@ $(ECO_DB): $(BUILD)/eco/inputs.sha256
 	cat $(foreach mode,$(ECO_MODES),$(BUILD)/eco/$(mode)_repair.rpt $(BUILD)/eco/$(mode)_after.rpt) \
 		$(BUILD)/eco/func_final.rpt > $(BUILD)/eco/summary.rpt
 	if [ -f $(BUILD)/eco/rejected.txt ]; then cat $(BUILD)/eco/rejected.txt >> $(BUILD)/eco/summary.rpt; fi
-	python3 scripts/audit_cells.py --list $(CELL_LIST) $(addprefix $(BUILD)/eco/,$(addsuffix .v,$(ECO_MODES))) \
+	$(AUDIT) $(addprefix $(BUILD)/eco/,$(addsuffix .v,$(ECO_MODES))) \
 		| tee $(BUILD)/eco/audit.txt
 
 # FINAL RESULTS
@@ -217,7 +221,7 @@ $(BUILD)/final/inputs.sha256: flow/final.tcl flow/report.tcl flow/common.tcl flo
 
 $(FINAL_DB): $(BUILD)/final/inputs.sha256
 	QT_QPA_PLATFORM=offscreen $(call time_log,final) $(OPENROAD) -log $(BUILD)/final/final.log flow/final.tcl > /dev/null
-	python3 scripts/audit_cells.py --list $(CELL_LIST) $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).pg.v | tee $(BUILD)/final/audit.txt
+	$(AUDIT) $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).pg.v | tee $(BUILD)/final/audit.txt
 
 # The GDS is streamed from the final DEF, with the standard cells' and the SRAM's layouts.
 # NPC gaps under 0.27 um between neighbouring cells are merged in the top cell.
@@ -240,14 +244,20 @@ check-floorplan: $(FLOORPLAN_DB) $(PLACE_DB)
 	CHECK_DB=$(PLACE_DB) $(OPENROAD) scripts/check_floorplan.tcl
 
 audit: $(SYNTH_NETLIST) $(FLOORPLAN_DB) $(PLACE_DB)
-	python3 scripts/audit_cells.py --list $(CELL_LIST) $(SYNTH_NETLIST) $(BUILD)/floorplan/$(TOP).v $(BUILD)/place/$(TOP).v
+	$(AUDIT) $(SYNTH_NETLIST) $(BUILD)/floorplan/$(TOP).v $(BUILD)/place/$(TOP).v
 
 # Each bad input must make its check fail.
 test-checks: $(CELL_LIST) $(PLACE_DB)
-	if python3 scripts/audit_cells.py --list $(CELL_LIST) tests/cases/audit_excluded_cell.v; then \
+	@mkdir -p $(BUILD)/checks
+	if $(AUDIT) tests/cases/audit_excluded_cell.v > $(BUILD)/checks/audit_excluded_cell.txt; then \
 		echo "tests/cases/audit_excluded_cell.v: the audit passed an excluded cell"; exit 1; \
 	fi
-	@mkdir -p $(BUILD)/checks
+	grep "^audit_cells: FAIL tests/cases/audit_excluded_cell.v: 2 excluded cells" $(BUILD)/checks/audit_excluded_cell.txt || \
+		{ cat $(BUILD)/checks/audit_excluded_cell.txt; echo "the audit did not fail on the excluded cells"; exit 1; }
+	@# The case holds exactly three clock cells off the clock network, one of them a clkbuf_16.
+	$(AUDIT) tests/cases/audit_clock_cells.v | tee $(BUILD)/checks/audit_clock_cells.txt
+	grep -q "; 3 clock cells on signal nets, 1 of them above drive 6$$" $(BUILD)/checks/audit_clock_cells.txt || \
+		{ echo "tests/cases/audit_clock_cells.v: the audit did not count 3 clock cells on signal nets"; exit 1; }
 	if $(PYTHON_EXE) scripts/npc_edges.py --gds $(CELL_GDS) --lef tests/cases/npc_edges_no_layout.lef \
 			--out $(BUILD)/checks/npc_edges_no_layout.tsv > $(BUILD)/checks/npc_edges_no_layout.txt 2>&1; then \
 		echo "tests/cases/npc_edges_no_layout.lef: the NPC edge scan passed a LEF without layouts"; exit 1; \
@@ -434,7 +444,7 @@ $(VIEWS)/audit.txt: $(VIEWS)/inputs.sha256
 	done
 	cp $(FINAL_GDS) $(VIEWS)/$(TOP).gds
 	cp constraints/func.sdc constraints/shift.sdc scripts/cell_list.py $(CELL_LIST) $(VIEWS)/
-	python3 scripts/audit_cells.py --list $(CELL_LIST) $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).pg.v | tee $@
+	$(AUDIT) $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).pg.v | tee $@
 
 # Each view is read back by the program that consumes it, and every read-back
 # adds one line per view. The record is kept only when all of them pass.
@@ -527,7 +537,7 @@ signoff: final views
 
 signoff-checks:
 	@failed=0; \
-	python3 scripts/audit_cells.py --list $(CELL_LIST) $(SYNTH_NETLIST) $(BUILD)/floorplan/$(TOP).v \
+	$(AUDIT) $(SYNTH_NETLIST) $(BUILD)/floorplan/$(TOP).v \
 		$(BUILD)/place/$(TOP).v $(BUILD)/cts/$(TOP).v $(BUILD)/route/$(TOP).v $(addprefix $(BUILD)/eco/,$(addsuffix .v,$(ECO_MODES))) \
 		$(BUILD)/final/$(TOP).v || failed=$$((failed + 1)); \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/final/$(TOP).v || failed=$$((failed + 1)); \

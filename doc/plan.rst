@@ -419,6 +419,8 @@ Cell list
 
 ``scripts/cell_list.py`` reads the installed hd Liberty at build time and excludes every cell with a series stack deeper than three (nand4, nor4, and4, or4, a41, o41, a2111 and o2111 forms), xor3, xnor3, mux4, every non-clock cell of drive 8 or more, every latch except the clock gates, and the lpflow and probe cells. The list feeds synthesis and every repair step, and an audit of each netlist written must find zero excluded cells.
 
+The script takes a cell for a clock cell by its name (the clkbuf, clkinv, clkinvlp and clkdlybuf4s families) or, for the integrated clock gates, by Liberty's ``clock_gating_integrated_cell`` attribute, and keeps clock cells at every drive. The flow's signal repair uses clkbuf_8 and clkbuf_16 as repeaters on signal nets (the ``wire`` and ``max_length`` buffers of ``repair_design``, 239 of them in r21's final netlist), because buf_8, buf_12 and buf_16 are excluded and the long nets from a corner to the far end of the block need more drive than buf_6 gives. The audit reports them without failing, as clock cells outside the clock network, which it traces forward from ``clk_samp`` and ``clk_cfg`` through buffers, inverters and clock gates to the clock pins.
+
 Verification
 ------------
 

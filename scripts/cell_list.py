@@ -62,12 +62,16 @@ def read_cells(path):
     cells = {}
     for name, body in groups(text, "cell"):
         pins = {}
+        gate_clock_pins = set()
         for pin, pin_body in groups(body, "pin"):
             direction = re.search(r"\bdirection\s*:\s*\"?(\w+)", pin_body)
             function = re.search(r"(?<![\w_])function\s*:\s*\"([^\"]*)\"", pin_body)
             pins[pin] = (direction.group(1) if direction else "", function.group(1) if function else None)
+            if re.search(r"\bclock_gate_clock_pin\s*:\s*\"?true", pin_body):
+                gate_clock_pins.add(pin)
         cells[name] = {
             "pins": pins,
+            "gate_clock_pins": gate_clock_pins,
             "sequential": bool(re.search(r"\b(ff|ff_bank|statetable)\s*\(", body)),
             "latch": bool(re.search(r"\blatch\s*\(", body)),
             "clock_gate": "clock_gating_integrated_cell" in body,

@@ -76,11 +76,14 @@ eco: $(ECO_DB)
 final: $(FINAL_DB) $(FINAL_GDS)
 
 # A stage reruns when the content of its inputs changes. Each stamp holds the
-# hashes of its inputs and is rewritten only when they differ.
+# hashes of its inputs and is rewritten only when they differ. The new stamp
+# is written under a name of its own shell, because the CI lanes check the
+# same stamps at once.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo "$(TOOLS) $(1)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+	@new=$@.new.$$$$; \
+	{ sha256sum $(filter-out FORCE,$^); echo "$(TOOLS) $(1)"; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@D): inputs changed"; fi
 endef
 
 time_log = /usr/bin/time -f "$(1): %e s, %M kB peak" -o $(BUILD)/$(1)/time.txt
@@ -275,12 +278,61 @@ test-checks: $(CELL_LIST) $(PLACE_DB)
 CI_STEPS := model generated function gated-clock test-gated-clock place early check-floorplan test-checks audit scan-shift \
 	reset-xcheck test-scan-shift test-reset-xcheck
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+CI_LOGS := $(BUILD)/ci/logs
+
+# CI LANES
+# Lanes run side by side and the steps of a lane one after another, each step
+# with its own log. The benches read tests/cases, which the generated step
+# writes again, so the lanes start once the first steps are done. The placed
+# lanes start when the place step has passed, and their steps fail unrun if
+# it has not. Placement takes 4 threads, the functional run 8 and the gated
+# clock check 3. On the placed database the early run takes 4, OpenROAD 4 and
+# each simulation one.
+CI_FIRST := model generated
+CI_LANES := function gated-clock,test-gated-clock,test-reset-xcheck
+CI_PLACED_LANES := early check-floorplan,test-checks reset-xcheck scan-shift,test-scan-shift audit
+CI_FUNCTION_JOBS := 8
+CI_EARLY_JOBS := 4
+comma := ,
+ci_lane_steps = $(subst $(comma), ,$(1))
+
+# Called through a variable, so that make -n prints the lanes instead of running them.
+CI_MAKE = $(MAKE) --no-print-directory
 
 ci:
+	@test "$(sort $(CI_STEPS))" = "$(sort place $(call ci_lane_steps,$(CI_FIRST) $(CI_LANES) $(CI_PLACED_LANES)))" || \
+		{ echo "ci: CI_STEPS and the lanes name different steps"; exit 1; }
+	@rm -rf $(CI_LOGS)
+	@mkdir -p $(CI_LOGS)
+	@run() { \
+		for step in $${1//,/ }; do \
+			start=$$(date +%s); \
+			$(CI_MAKE) ci-$$step > $(CI_LOGS)/$$step.log 2>&1; \
+			status=$$?; \
+			echo $$status > $(CI_LOGS)/$$step.status; \
+			echo "ci: $$step $$([ $$status = 0 ] && echo passed || echo FAILED) in $$(($$(date +%s) - start)) s"; \
+		done; \
+	}; \
+	for lane in $(CI_FIRST); do run $$lane; done; \
+	for lane in $(CI_LANES); do run $$lane & done; \
+	{ \
+		run place; \
+		if [ "$$(cat $(CI_LOGS)/place.status)" = 0 ]; then \
+			for lane in $(CI_PLACED_LANES); do run $$lane & done; \
+			wait; \
+		else \
+			for step in $(call ci_lane_steps,$(CI_PLACED_LANES)); do \
+				echo "ci: not run, because the place step failed" > $(CI_LOGS)/$$step.log; \
+				echo 1 > $(CI_LOGS)/$$step.status; \
+			done; \
+		fi; \
+	} & \
+	wait
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 		echo "ci: $$step"; \
-		if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed + 1)); \
+		cat $(CI_LOGS)/$$step.log; \
+		if [ "$$(cat $(CI_LOGS)/$$step.status)" = 0 ]; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
@@ -298,12 +350,12 @@ ci-generated:
 	git diff --exit-code --stat -- tests/cases
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(CI_FUNCTION_JOBS) --out $(BUILD)/ci/function
 
 ci-place: $(PLACE_DB) $(BUILD)/place/placed.png
 
 ci-early: $(PLACE_DB)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DB) --out $(BUILD)/ci/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DB) -j $(CI_EARLY_JOBS) --out $(BUILD)/ci/early
 
 ci-check-floorplan: check-floorplan
 ci-test-checks: test-checks

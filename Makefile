@@ -377,7 +377,11 @@ CHECK_CASES := $(CHECKS)/cases
 SCAN_NETLIST ?= $(BUILD)/place/$(TOP).v
 XCHECK_NETLIST ?= $(BUILD)/place/$(TOP).v
 CLOCK_DB ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).odb) $(BUILD)/cts/cts.odb)
-CLOCK_SPEF ?= $(if $(filter $(BUILD)/final/%,$(CLOCK_DB)),$(wildcard $(BUILD)/final/$(TOP).spef))
+# A routed database is measured on the views' SPEF from the kit's rules; the
+# final stage's own SPEF comes from the platform's rules and reads about 0.17 ns
+# earlier at ss.
+CLOCK_SPEF_SS ?= $(if $(filter $(BUILD)/final/%,$(CLOCK_DB)),$(BUILD)/views/$(TOP)_max.spef)
+CLOCK_SPEF_FF ?= $(if $(filter $(BUILD)/final/%,$(CLOCK_DB)),$(BUILD)/views/$(TOP)_min.spef)
 CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads 2
 RTL_FOLDERS := $(sort $(patsubst %/,%,$(dir $(RTL_FILES))) $(RTL_INCLUDES))
 
@@ -406,7 +410,7 @@ gated-clock:
 
 clock-report: $(SRAM_LIB)
 	@mkdir -p $(CHECKS)
-	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) $(CHECK_OPENROAD) scripts/clock_tree_report.tcl \
+	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF_SS=$(CLOCK_SPEF_SS) CLOCK_SPEF_FF=$(CLOCK_SPEF_FF) $(CHECK_OPENROAD) scripts/clock_tree_report.tcl \
 		| grep -v 'STA-1140' | tee $(CHECKS)/clock_report.txt
 
 # Each bad input must make its check fail, and for the reason it was made for.

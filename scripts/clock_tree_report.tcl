@@ -76,9 +76,14 @@ if {[catch {
     read_sdc $sdc
     set_propagated_clock [all_clocks]
     source $::env(RC_SCRIPT)
-    if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
-        foreach corner $corners { read_spef -corner $corner $::env(CLOCK_SPEF) }
-        set parasitics $::env(CLOCK_SPEF)
+    # The routed block is read with the kit's extraction for each corner,
+    # max RC at ss and min RC at ff, as sign-off extracts it.
+    if {[info exists ::env(CLOCK_SPEF_SS)] && $::env(CLOCK_SPEF_SS) ne ""} {
+        foreach {corner variable} {ss CLOCK_SPEF_SS ff CLOCK_SPEF_FF} {
+            if {![info exists ::env($variable)] || ![file isfile $::env($variable)]} { fail "no SPEF for $corner in $variable" }
+            read_spef -corner $corner $::env($variable)
+        }
+        set parasitics "$::env(CLOCK_SPEF_SS) at ss and $::env(CLOCK_SPEF_FF) at ff"
     } else {
         estimate_parasitics -placement
         set parasitics "placement estimate"

@@ -321,12 +321,16 @@ Floorplan
 
 Utilization counts standard cells, taps and macros over the core. The SRAMs take 7 x 479.78 x 397.5 = 1.335 mm2. With about 0.48 mm2 of standard cells at 40,000 cells, 46% gives a core of about 3.95 mm2, which is 2,430 x 1,620 um at 3:2. The outline is set from the first synthesis and frozen with the RTL.
 
-* West strip, about 330 um wide: the ADC capture registers at the south-west corner beside ``adc_*`` and ``clk_samp``, then the NCO mixer and the decimator.
-* Four columns of SRAMs, 480 um wide with 50 to 60 um channels, in two rows with a 300 um channel between them and about 250 um of logic above and below, because every SRAM has pins on all four sides. Column 1 holds the forward banks, column 2 the coefficient SRAMs, column 3 the inverse banks, and column 4 the reorder SRAM (north row) with the output stage below it.
-* Each engine's logic sits in the channels of its own column. The register port pins and the ``clk_cfg`` logic sit on the north edge above column 2, next to the coefficient SRAMs.
-* Pins: ADC bus and ``clk_samp`` at the west end of the south edge, outputs on the east edge, register port on the north edge, test pins on the west edge.
+* West strip, planned at about 330 um and 286 um wide in the built outline, since column 4 is flush with the east edge and the strip takes what is left: the ADC capture registers at the south-west corner beside ``adc_*`` and ``clk_samp``, then the NCO mixer and the decimator.
+* Four columns of SRAMs, 480 um wide with 50 to 60 um channels, in two rows with a 300 um channel between them and about 250 um of logic above and below, because every SRAM has pins on all four sides. Column 1 holds the forward banks, column 2 the coefficient SRAMs and column 3 the inverse banks. Column 4 holds the reorder SRAM in the south row, and its north slot is left to logic.
+* Each engine's logic sits in the channels of its own column. The output stage sits at the east end of the middle channel, beside the reorder SRAM's read port. The register port pins and the ``clk_cfg`` logic sit on the north edge above column 2, next to the coefficient SRAMs.
+* Pins: ADC bus and ``clk_samp`` at the west end of the south edge, outputs on the east edge beside the middle channel, register port on the north edge, test pins on the west edge.
+
+Every SRAM is written through port 0 and read through port 1. Port 0's pins are on the macro's south edge (``din0``, ``wmask0``, ``clk0``, one ``addr0`` bit) and west edge (``addr0``, ``csb0``, ``web0``), and port 1's on the north edge (``dout1``, ``clk1``, one ``addr1`` bit), the east edge (``csb1``, three ``addr1`` bits) and the east end of the south edge (four ``addr1`` bits). The south row is R0 and the north row MX, so the read ports face the middle channel and the write ports face the outer strips. A net between the middle channel and an outer strip crosses a row, which blocks met1 to met4, through a 55 um column channel or round the macros. On the placed database of the plan below, 138 signal nets join the middle channel to the south strip and 146 to the north strip, counted east of the west strip (r21's floorplan: 109 and 219). The three channels of a row hold about 500 vertical tracks on met2 and met4 (0.46 and 0.92 um pitch over 55 um), so the crossings take about 30% of them, and the channels keep their width and stay free of cells.
+
+The reorder SRAM in the north-east slot put its write registers and ``clk0``, the block's farthest sinks at 3.8 mm from the clock root, in the corner. In the south row they are 2.5 mm away, on the south strip, which the clock reaches along the south edge. The readout's 32 data bits still cross a row, from the inverse banks' read registers in the middle channel to ``din0`` in the south strip, as they crossed the north row before. The register port was also tried at the west end of the north edge, above the NCO. It pulled the NCO and the configuration registers into the south-west corner, and the global route overflowed there (55 tiles) with 0.8 pF nets, so the port stays above column 2.
 * Power: met1 rails, met4 vertical straps and met5 horizontal straps, which are the block's supply pins for the chip's met5. Over the SRAMs the met5 straps land on the SRAMs' met4 rings. Signals use met1 to met4 only.
-* Clock: the root at the south-west corner drives a trunk of clock buffers along the west strip and the middle channel, with one feeder per column and one for the front end, and taps by unit below them. Sinks are grouped by zone (west strip, south strip, middle channel, north strip) before they are split into taps, so that no tree net has sinks on both sides of an SRAM row. The tree builder builds below the taps, and each SRAM clock pin has a buffer of its own at the macro's edge.
+* Clock: the root at the south-west corner drives one feeder for the front end and one for each column's share of each zone (south strip, middle channel, north strip). A feeder runs north up the west strip to its own strip or channel and then east along it, with repeaters where its load needs them, so no feeder crosses an SRAM row. Sinks are grouped by zone before they are split into taps by unit, so that no tap's net has sinks on both sides of a row. The tree builder builds below the taps. Each SRAM clock pin has a buffer of its own beside it, outside the halo on the pin's edge, fed from the zone that the pin faces. The branches differ in length, so after the tree is built every branch that is early against the latest gets delay buffers at its input, whole branches first and then single leaves, as the latency budget below sets out.
 
 Placement and routing
 ---------------------

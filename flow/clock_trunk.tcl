@@ -97,8 +97,10 @@ set south_bottom [tcl::mathfunc::min {*}[dict get $row_edges south_bottom]]
 set north_top [tcl::mathfunc::max {*}[dict get $row_edges north_top]]
 
 proc zone_of {inst} {
-    set x [microns [lindex [$inst getLocation] 0]]
-    set y [microns [lindex [$inst getLocation] 1]]
+    return [zone_at [microns [lindex [$inst getLocation] 0]] [microns [lindex [$inst getLocation] 1]]]
+}
+
+proc zone_at {x y} {
     if {$x < $::strip_right} { return west }
     if {$y < $::south_bottom} { return south }
     if {$y > $::north_top} { return north }
@@ -185,18 +187,19 @@ foreach inst $gates {
     dict set branches [$inst getName] [list gate [list $x $y] [list [$inst findITerm CLK]]]
 }
 
-# An SRAM clock buffer stands at the macro's edge on the channel side and
-# drives the wire round the macro itself, which keeps that wire off the trunk.
-# Placed beside a pin on the far side instead, it left the detour on a feeder,
-# and every branch of that feeder came later at global route.
+# An SRAM clock buffer stands beside its pin, outside the halo on the pin's
+# own edge, and is fed along the strip or channel that the pin faces. Port 0
+# clocks the write side, which faces an outer strip, and port 1 the read side,
+# which faces the middle channel. A buffer on the channel side that drove the
+# wire round the macro to clk0 gave that pin 360 ps of slew at tt (r16).
 foreach iterm $sram_pins {
     set macro [$iterm getInst]
     set box [$macro getBBox]
     lassign [center [$iterm getBBox]] x y
-    if {[lindex [center $box] 1] < [lindex [center $core] 1]} {
-        set y [expr {[microns [$box yMax]] + $macro_halo}]
-    } else {
+    if {$y - [$box yMin] < [$box yMax] - $y} {
         set y [expr {[microns [$box yMin]] - $macro_halo}]
+    } else {
+        set y [expr {[microns [$box yMax]] + $macro_halo}]
     }
     set name sram_[string map {. _} [$macro getName]]_[[$iterm getMTerm] getName]
     dict set branches $name [list sram [list [microns $x] $y] [list $iterm]]
@@ -208,14 +211,19 @@ set root_net [add_clock_buffer clk_samp_root $trunk_buffer $port_net [$port_net 
 set trunk_nets [list $root_net]
 
 # FEEDERS
-# Each region has a feeder beside the root, so that the root itself drives
-# only their inputs. A region too far for its branches to stay within the
-# feeder load gets repeaters on its way, north up the strip and then east
-# along the middle channel.
+# A region is a column's share of one zone, or the west strip. Each has a
+# feeder beside the root, so that the root itself drives only their inputs. A
+# region too far for its branches to stay within the feeder load gets
+# repeaters on its way, north up the west strip and then east along its own
+# strip or channel, so that no feeder crosses an SRAM row. Regions by column
+# alone sent the north strip's branches from drivers in the middle channel
+# through the column channels, and r17 and r18's latest sinks were there.
 set regions {}
 dict for {name branch} $branches {
     lassign $branch kind location
-    dict lappend regions [region_of [lindex $location 0]] $name
+    set region [region_of [lindex $location 0]]
+    if {$region ne "front"} { append region _[zone_at {*}$location] }
+    dict lappend regions $region $name
 }
 
 proc path_point {from_x from_y to_x to_y distance} {

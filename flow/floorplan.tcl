@@ -55,8 +55,9 @@ set core_height [expr {$core_y1 - $core_y0}]
 
 # SRAM COLUMNS
 # Column 1 holds the forward banks, 2 the coefficients, 3 the inverse banks and
-# 4 the reorder buffer above the output stage. Column 4 is flush with the
-# east edge of the core, and the west strip takes the width that is left.
+# 4 the reorder buffer, in the south row beside the output pins and nearer the
+# clock root than the north-east corner. Column 4 is flush with the east edge
+# of the core, and the west strip takes the width that is left.
 set slots {
     u_fft_fwd.u_bank0     {1 south}
     u_fft_fwd.u_bank1     {1 north}
@@ -64,7 +65,7 @@ set slots {
     u_corrector.u_coef_im {2 north}
     u_fft_inv.u_bank0     {3 south}
     u_fft_inv.u_bank1     {3 north}
-    u_reorder.u_ram       {4 north}
+    u_reorder.u_ram       {4 south}
 }
 set pitch [expr {$sram_width + $column_channel}]
 set column_x {}
@@ -109,27 +110,33 @@ check_macros
 # CHANNEL BLOCKAGES
 # Logic in the channels between SRAM columns would crowd the wires that pass
 # there between the two rows, so the placer is kept out of them.
+set occupied {}
+dict for {prefix slot} $slots { dict set occupied $slot 1 }
 foreach row {south north} {
     set y0 [expr {round([dict get $row_y $row] * $dbu)}]
     set y1 [expr {round(([dict get $row_y $row] + $sram_height) * $dbu)}]
     foreach column {1 2 3} {
+        set next [expr {$column + 1}]
+        if {![dict exists $occupied [list $column $row]] || ![dict exists $occupied [list $next $row]]} continue
         set x0 [expr {round(([dict get $column_x $column] + $sram_width) * $dbu)}]
-        set x1 [expr {round([dict get $column_x [expr {$column + 1}]] * $dbu)}]
+        set x1 [expr {round([dict get $column_x $next] * $dbu)}]
         set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
         $blockage setSoft
     }
 }
 
 # PINS
-# The ADC bus and its clock enter at the west end of the south edge, the
-# outputs leave east beside the output stage, and the register port sits on
-# the north edge above the coefficient SRAMs.
-set column2_x [dict get $column_x 2]
+# The ADC bus and its clock enter at the west end of the south edge. The
+# outputs leave east from the middle channel, where the reorder SRAM's read
+# port and the output stage are. The register port sits on the north edge
+# above the coefficient SRAMs.
 set south_top [expr {[dict get $row_y south] + $sram_height}]
+set north_bottom [dict get $row_y north]
 set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $core_x0 [expr {$core_x0 + $west_width}]] \
     -pin_names {clk_samp rst_samp_n adc_i[*] adc_q[*]}
-set_io_pin_constraint -region [format "right:%.2f-%.2f" $core_y0 $south_top] \
+set_io_pin_constraint -region [format "right:%.2f-%.2f" $south_top $north_bottom] \
     -pin_names {out_valid out_i[*] out_q[*]}
+set column2_x [dict get $column_x 2]
 set_io_pin_constraint -region [format "top:%.2f-%.2f" $column2_x [expr {$column2_x + $sram_width}]] \
     -pin_names {clk_cfg rst_cfg_n cfg_req cfg_write cfg_addr[*] cfg_wdata[*] cfg_ack cfg_rdata[*]}
 set_io_pin_constraint -region [format "left:%.2f-%.2f" $core_y0 $core_y1] \

@@ -137,7 +137,7 @@ set slots {
     u_corrector.u_coef_im {2 north}
     u_fft_inv.u_bank0     {3 south}
     u_fft_inv.u_bank1     {3 north}
-    u_reorder.u_ram       {4 north}
+    u_reorder.u_ram       {4 south}
 }
 error_if {[llength $macros] != 7} "[llength $macros] SRAMs, plan 7"
 set grid [$tech getManufacturingGrid]
@@ -163,14 +163,14 @@ foreach inst $macros {
 }
 if {[dict size $placed_slots] == 7} {
     foreach row {south north} {
-        set columns [expr {$row eq "south" ? {1 2 3} : {1 2 3 4}}]
+        set columns [expr {$row eq "south" ? {1 2 3 4} : {1 2 3}}]
         foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
             set gap [microns [expr {[[dict get $placed_slots [list $right $row]] xMin] - [[dict get $placed_slots [list $left $row]] xMax]}]]
             error_if {$gap < 50 || $gap > 60} [format "channel between columns %d and %d (%s) is %.1f um, plan 50 to 60" $left $right $row $gap]
         }
         foreach column $columns {
             set box [dict get $placed_slots [list $column $row]]
-            set reference [dict get $placed_slots [list $column north]]
+            set reference [dict get $placed_slots [list $column south]]
             error_if {[$box xMin] != [$reference xMin]} "column $column is not aligned between the rows"
         }
     }
@@ -183,7 +183,7 @@ if {[dict size $placed_slots] == 7} {
     error_if {$west < 0.6 * $west_strip} [format "west strip %.1f um, plan about %.0f" $west $west_strip]
     error_if {abs($middle - $row_channel) > 10} [format "channel between the rows %.1f um, plan %.0f" $middle $row_channel]
     error_if {$below < 150 || $above < 150 || abs($below - $above) > 20} [format "logic bands %.1f um below and %.1f um above, plan about 250 each" $below $above]
-    error_if {[[dict get $placed_slots {4 north}] xMax] != [$core xMax]} "column 4 is not flush with the east edge of the core"
+    error_if {[[dict get $placed_slots {4 south}] xMax] != [$core xMax]} "column 4 is not flush with the east edge of the core"
     puts [format "check_floorplan: west strip %.1f um, row channel %.1f um, bands %.1f and %.1f um" $west $middle $below $above]
 }
 
@@ -203,13 +203,14 @@ foreach inst $macros {
 
 # PINS
 set x_west [$core xMin]
+set y_south_row [expr {[dict exists $placed_slots {1 south}] ? [[dict get $placed_slots {1 south}] yMax] : 0}]
+set y_north_row [expr {[dict exists $placed_slots {1 north}] ? [[dict get $placed_slots {1 north}] yMin] : 0}]
+set x_strip [expr {[dict exists $placed_slots {1 south}] ? [[dict get $placed_slots {1 south}] xMin] : 0}]
 set x_column2 [expr {[dict exists $placed_slots {2 north}] ? [[dict get $placed_slots {2 north}] xMin] : 0}]
 set x_column2_end [expr {[dict exists $placed_slots {2 north}] ? [[dict get $placed_slots {2 north}] xMax] : 0}]
-set y_south_row [expr {[dict exists $placed_slots {1 south}] ? [[dict get $placed_slots {1 south}] yMax] : 0}]
-set x_strip [expr {[dict exists $placed_slots {1 south}] ? [[dict get $placed_slots {1 south}] xMin] : 0}]
 set interfaces [list \
     {clk_samp rst_samp_n adc_i* adc_q*}                      south [list $x_west $x_strip] \
-    {out_valid out_i* out_q*}                                east  [list [$core yMin] $y_south_row] \
+    {out_valid out_i* out_q*}                                east  [list $y_south_row $y_north_row] \
     {clk_cfg rst_cfg_n cfg_req cfg_write cfg_addr* cfg_wdata* cfg_ack cfg_rdata*} north [list $x_column2 $x_column2_end] \
     {scan_en scan_mode scan_in* scan_out*}                   west  [list [$core yMin] [$core yMax]]]
 set checked 0

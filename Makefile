@@ -174,7 +174,7 @@ $(ROUTE_DB): $(BUILD)/route/inputs.sha256
 # ones hide, and the slew misses that the first session's route left.
 ECO_MODES ?= func shift
 ECO_SETTINGS := $(addprefix flow/settings/,floorplan.tcl place.tcl cts.tcl route.tcl eco.tcl)
-$(BUILD)/eco/inputs.sha256: flow/eco.tcl flow/eco_extract.tcl flow/common.tcl $(ECO_SETTINGS) $(ROUTE_DB) \
+$(BUILD)/eco/inputs.sha256: flow/eco.tcl flow/eco_long_nets.tcl flow/eco_extract.tcl flow/common.tcl $(ECO_SETTINGS) $(ROUTE_DB) \
 		constraints/func.sdc constraints/shift.sdc $(RC_SCRIPT) $(LIB_SLOW) $(LIB_TYPICAL) $(LIB_FAST) FORCE
 	$(call stamp,$(ECO_MODES))
 

@@ -63,11 +63,20 @@ foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} { lappend trunk_rules $net [$net getNonDefaultRule] }
 }
 global_route -start_incremental
+
 # Every session routes the whole block again, so the design repair runs in
 # each: a later session takes the slew misses that the earlier one's new wires
 # left (42 pins at ss after the functional session in r14).
+set_dont_use $eco_repair_dont_use
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -max_wire_length $max_wire_um
+unset_dont_use $eco_repair_dont_use
+apply_cell_list
 step_done repair_design
+
+# Nets that the design repair left over the slew limit on their extracted
+# wires are buffered along their routed path or have their driver moved.
+source [file join $flow_folder eco_long_nets.tcl]
+
 if {$mode eq "func"} {
     repair_timing -setup -setup_margin $eco_setup_margin
     step_done repair_setup

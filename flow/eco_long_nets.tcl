@@ -165,9 +165,23 @@ proc macro_side {location box} {
     return {}
 }
 
+# A point inside an SRAM or its halo moves to the nearest edge of the halo,
+# since a routed path may run over the macro on met4 and the legalizer would
+# carry the cell far from it.
 proc place_near {inst x y} {
     set block [ord::get_db_block]
     set master [$inst getMaster]
+    set halo [expr {round($::macro_halo * [$block getDbUnitsPerMicron])}]
+    foreach box $::sram_boxes {
+        set left [expr {[$box xMin] - $halo}]
+        set bottom [expr {[$box yMin] - $halo}]
+        set right [expr {[$box xMax] + $halo}]
+        set top [expr {[$box yMax] + $halo}]
+        if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} continue
+        set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+            [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+        lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+    }
     set best {}
     foreach row [$block getRows] {
         set row_y [lindex [$row getOrigin] 1]
@@ -186,6 +200,7 @@ foreach sram [sram_instances] { lappend sram_boxes [$sram getBBox] }
 set long_buffered 0
 set long_moved 0
 set long_count 0
+set long_left 0
 dict for {net_name worst_slew} $long_nets {
     set net [$block findNet $net_name]
     incr long_count
@@ -370,9 +385,13 @@ dict for {net_name worst_slew} $long_nets {
             [string map {sky130_fd_sc_hd__ ""} $cell] [llength $taken] [expr {double($wire_behind) / $micron}] \
             [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
     }
-    if {![llength $inserted]} { fail "long nets: no load of $net_name lies behind its split points" }
+    if {![llength $inserted]} {
+        puts "$summary_line: no load lies behind its split points, and it is left"
+        incr long_left
+        continue
+    }
     puts "$summary_line: buffered on its routed path by [join [lreverse $inserted] {, }]"
     incr long_buffered
 }
-puts "eco: long nets: $long_count over the slew limit at ss on their routed wires, $long_buffered buffered, $long_moved moved"
+puts "eco: long nets: $long_count over the slew limit at ss on their routed wires, $long_buffered buffered, $long_moved moved, $long_left left"
 step_done long_nets

@@ -43,8 +43,17 @@ step_done routed_repair
 
 # ANTENNAS
 # The margin leaves room for the detailed router's detours, which lengthen
-# nets beyond their global routes.
+# nets beyond their global routes. The maze step of the antenna repair's
+# reroute stopped with a heap underflow (GRT-0183) on a clock feeder with the
+# trunk's double-width rule, so the rule is taken off the trunk nets for the
+# repair and put back after it.
+set trunk_rules {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} { lappend trunk_rules $net [$net getNonDefaultRule] }
+}
+foreach {net rule} $trunk_rules { $net setNonDefaultRule NULL }
 repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+foreach {net rule} $trunk_rules { $net setNonDefaultRule $rule }
 if {[catch { check_placement -verbose } message]} { fail "placement is not legal after antenna repair: $message" }
 step_done repair_antennas
 

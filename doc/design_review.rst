@@ -135,3 +135,58 @@ Second round
      - moderate
      - A staging flag that the reset clears. A COEF_IM write without it is acknowledged and stores nothing.
      - bench runs ``registers`` and ``reset_samp``
+
+Floorplan round
+---------------
+
+The floorplan change of the second closure round (the reorder SRAM in the south-east slot, the outputs beside the middle channel, feeders by zone, and the register port at the west end of the north edge as first proposed) was reviewed against the requirements and the changed plan alone, by working cases through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Thirteen feeders from 0.05 mm (ADC capture) to 3.3 mm (north strip over column 3) long, with nothing in the plan that equalizes them: at 0.43 to 0.71 ns/mm the spread is 1.4 to 2.4 ns against the 0.7 ns limit.
+     - serious
+     - The plan's clock bullet now states the balance step that the flow already runs: every branch early against the latest gets delay buffers at its input, whole branches first and then leaves. The latency budget gives the figures.
+     - clock report at the tree stage and on the final database; release run
+   * - F2
+     - Feeders split at the root, so a path between zones shares almost no clock path. Butterfly write-back from the middle channel to a write register in an outer strip then has (12.5 - 0.375 - 0.8 - 0.46 - 0.5 - 0.30) / 1.05 = 9.59 ns of logic, not 9.9.
+     - moderate
+     - None in the plan. Paths between zones existed with the feeders by column as well, and sign-off times every path at ss with 5% derate on the unshared clock path.
+     - sign-off setup at ss in the release run
+   * - F3
+     - Four ``addr1`` bits of the reorder SRAM are on its south edge, and ``csb1`` and three ``addr1`` bits on its east edge at x = 2,380.5 um, 0.11 um inside the core, with no room for a buffer or register beside them.
+     - moderate
+     - None. Column 4 was flush with the core's east edge in the north slot too, and the router reached those pins in every run. The read is once in eight cycles.
+     - sign-off setup and slew at the reorder SRAM's pins in the release run
+   * - F4
+     - The readout's 32 data bits still cross a row, from the inverse banks' read registers in the middle channel to ``din0`` in the south strip (1.4 to 1.7 mm), as they crossed the north row before.
+     - moderate
+     - The plan now says so. A mirrored reorder SRAM in the south slot would put ``din0`` beside the readout, but it breaks the rule that every read port faces the middle channel, and it was not tried.
+     - crossing count on the placed database (Floorplan section); release run
+   * - F5
+     - The register port at the north-west corner sends STEP, the enables and the bin to the corrector in column 2, and coefficient load and readback too (about 105 nets, 0.7 to 2.5 mm), to save 11 to 24 nets to the NCO.
+     - moderate
+     - The port stays above column 2. Tried at the north-west corner, it pulled the NCO into the south-west corner, where the global route overflowed 55 tiles.
+     - placement and global route study in the closure round's record
+   * - F6
+     - One clock gate per unit gates write registers in both outer strips (the write gates of both FFT engines and the corrector's port gate), so its gated net spans both rows.
+     - moderate
+     - Not fixed. Gate copies per zone were built in an earlier round together with feeders built as trees, and that tree doubled the skew (r19), so both were dropped. The gated net keeps a buffer per zone beside the gate.
+     - clock report and the sign-off's clock pin slew in the release run, listed as open where they miss
+   * - F7
+     - The north slot of column 4 is left to logic with nothing assigned, so the placer may spread cells there, 3.8 mm from the root.
+     - note
+     - None. On the placed database the slot and the strip above it hold 1,017 cells, 98 of them flops, and at global route the latest sinks were elsewhere (the forward engine's twiddle issue and a coefficient SRAM's read clock).
+     - clock report at global route and on the final database
+   * - F8
+     - The plan gives the west strip as about 330 um where the outline leaves 286 um, and it does not count the row crossings against the channels.
+     - note
+     - The Floorplan section gives 286 um and the crossing counts against the channels' tracks.
+     - floorplan check on every placed database

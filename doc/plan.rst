@@ -316,6 +316,117 @@ Timing budgets
 * ``clk_samp`` insertion delay is at most 3.5 ns at ss, because the ADC launches with the clock that enters the block and every picosecond of insertion moves the capture edge later. We plan 3.0 ns for the 4.2 mm path to the north-east corner. Skew is at most 0.7 ns (0.5 ns planned). Both are measured over every sink, SRAM clock pins included.
 * Static IR drop is at most 3% (54 mV) per rail, with 6 mW for each SRAM.
 
+Clock latency budget
+--------------------
+
+The figures in this section were read on r21's final database at ss, on the final stage's SPEF with the clock report's measure (late rising arrival with the SDC's derates at every flop and SRAM clock pin), which gives 3.221 to 4.062 ns. The kit's max RC, which sign-off extracts and the clock report now reads, puts every figure about 4% later (3.335 to 4.233 ns, trunk 0.500 ns/mm).
+
+.. list-table:: Stage delays at ss, r21
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - delay (ns)
+   * - port and root
+     - clkbuf_4 port driver, clkbuf_16 root
+     - 0.39
+   * - trunk, root output to branch input
+     - clkbuf_16 repeaters and feeder drivers on the double-width rule
+     - 0.18 + 0.465 per mm (0.500 on the kit's max RC)
+   * - tree builder, two levels
+     - clkbuf_16
+     - 0.66
+   * - clock gate
+     - sdlclkp_4
+     - 0.32 to 0.52, 0.45 median
+   * - gate root buffer
+     - clkbuf_16 beside the gate
+     - 0.25 to 0.66, 0.45 median
+   * - SRAM clock buffer
+     - clkbuf_16
+     - 0.22 to 0.38
+   * - balance buffer
+     - clkbuf_4
+     - 0.21 to 0.49, 0.23 median
+
+The trunk figure is a fit over the 74 branch inputs that the feeders drive, up to 3.3 mm from the pin. Between repeaters it is 0.52 to 0.59 ns/mm at 0.8 mm spacing and 0.74 to 0.79 ns/mm at 0.46 mm, so closer repeaters cost more than they save. As routed the trunk carries 0.148 fF/um against the 0.215 fF/um of the placement estimate, which is close to the 0.45 ns/mm estimated in r11.
+
+.. list-table:: Three sinks of r21 at ss, delay by stage (ns)
+   :header-rows: 1
+
+   * - stage
+     - ``u_sequencer.active_step[0]``, latest flop
+     - ``u_coef_re`` ``clk0``, latest SRAM pin
+     - ``u_fft_fwd.operand1[13]``, earliest flop
+   * - port and root
+     - 0.389
+     - 0.389
+     - 0.388
+   * - trunk
+     - 0.994
+     - 1.016
+     - 0.699
+   * - balance buffers
+     - 1.057 (4)
+     - 2.251 (9)
+     - 0.693 (2)
+   * - clock gate and gate root
+     - 0.983
+     -
+     - 0.735
+   * - tree builder
+     - 0.638
+     -
+     - 0.705
+   * - SRAM clock buffer and its wire
+     -
+     - 0.384
+     -
+   * - insertion
+     - 4.062
+     - 4.043
+     - 3.221
+
+Before balance delay a sink at Manhattan distance d from the ``clk_samp`` pin comes at about 1.23 ns + 0.465 ns/mm x d ungated, 1.68 ns + 0.465 ns/mm x d behind a gate, 2.13 ns + 0.465 ns/mm x d behind a gate and a gate root buffer, and 0.85 ns + 0.465 ns/mm x d at an SRAM clock pin (within 0.4 ns for 88% of r21's sinks). From the tree stage to the final database r21 moved from 3.309 to 4.021 ns (skew 0.712) to 3.221 to 4.062 ns (0.841). The trunk came 0.06 ns/mm faster once routed, so branches balanced against the slower estimate kept their padding while the branch that set the level came earlier, and one gate root buffer that drove its taps across the north row added 0.30 ns on the latest flop's path.
+
+The budget for the farthest sink of a zone, on the kit's max RC, is 0.39 ns for the port and root, 0.18 ns + 0.50 ns/mm for the trunk, 0.66 ns for the tree builder, 0.45 ns for a gate, 0.45 ns for a gate root buffer and 0.15 ns of growth after the tree stage. Within 3.5 ns this allows 4.2 mm to an ungated sink, 3.3 mm to a gated one and 2.4 mm to one behind a gate root buffer. Every other sink is delayed to within 0.7 ns of the latest, so the registers beside the pin (1.23 ns) carry about 1.6 ns of balance delay.
+
+.. list-table:: Farthest sinks by zone, budget on the kit's max RC
+   :header-rows: 1
+
+   * - zone
+     - farthest distance (mm)
+     - ungated (ns)
+     - behind a gate (ns)
+     - behind a gate root buffer (ns)
+   * - west strip
+     - 1.8
+     - 2.28
+     - 2.73
+     - 3.18
+   * - south strip, to the reorder SRAM's write side
+     - 2.4
+     - 2.58
+     - 3.03
+     - 3.48
+   * - middle channel, east end
+     - 2.9
+     - 2.83
+     - 3.28
+     - 3.73
+   * - north strip over column 3
+     - 3.2
+     - 2.98
+     - 3.43
+     - 3.88
+   * - north-east slot
+     - 3.7
+     - 3.23
+     - 3.68
+     - 4.13
+
+With the reorder SRAM in the south-east slot no ungated sink and no SRAM clock pin is outside the budget. Beyond it are the gated groups behind gate root buffers farther than 2.4 mm, of which the inverse engine's operand and arithmetic groups at the east end of the middle channel and over column 3 were the latest branches before balance in r21 and in the global-route study of this floorplan, and any gated flop that the placer puts in the north-east slot (98 flops there on the placed database). They set the level that every other branch is delayed to. A gate root buffer is there because a group larger than one tap, or spread over two zones, needs more drive than the gate's own.
+
 Floorplan
 ---------
 

@@ -4,7 +4,7 @@ Pelite-DDC is the digital downconverter and blind I/Q image corrector of a satel
 
 ![Routed layout, run r21](runs/r21_final.png)
 
-**Status: not signed off.** Run r21 built the block with one `make signoff` from an empty build folder at commit 7d6c54b, ECO stage with both sessions included, and sign-off printed **SIGNOFF OPEN: 27 checks passed, clocks and electrical open** (it read the pending rows of e1651ad, which changes no stage input). Antenna, DRC, LVS, setup, hold, removal, capacitance, port skew, IR drop and the logic checks pass. The misses are 35 slew pins at ss on six signal nets, clock pin slew at tt, and the `clk_samp` insertion and skew over every sink, each with a row in `signoff/pending` and listed below. Release 1.1 (tag `v1.1`) is this build, with its hand-off views, each read back; release 1.0 (tag `v1.0`) was r15. `runs/r21_closure.rst` gives the run's stage, ECO and sign-off figures, and `runs/signoff.csv` holds the figures that it recorded.
+**Status: not signed off.** The run of record is still r21 (release 1.1, tag `v1.1`, commit 7d6c54b), which printed **SIGNOFF OPEN: 27 checks passed, clocks and electrical open**, and the table below comes from it. The flow at the head of `main` is r22's (commit 7335414: the reorder SRAM in the south-east slot, clock feeders by zone, SRAM clock buffers beside their pins, and the ECO's long-net step). r22 built it with one `make signoff` from an empty build folder and printed **SIGNOFF OPEN: 27 checks passed, slack and clocks open**: the electrical row is met (0 slew pins, against 35) and clock pin slew is down to 350 ps on 62 pins, but functional setup at ss missed by 0.645 ns and the `clk_samp` skew over every sink grew to 1.373 ns (insertion 4.751 ns, on the kit's max RC), both from congestion in the south strip below column 1 (`runs/r22_closure.rst`). r22 is therefore not a release, and `signoff/pending` lists its misses. Release 1.0 (tag `v1.0`) was r15.
 
 ## Targets and results
 
@@ -45,7 +45,7 @@ The RTL is frozen at commit 53c95b4, the last change to `rtl/` and `design.json`
 - After the ECO, 35 pins are over the 1 ns slew limit at ss (worst 4.237 ns), all on six signal nets. The worst two run between the north-row strip and the middle channel round a coefficient SRAM: the column channels beside the north row were full, so one net of 445 um between its pins was global-routed over 1,311 x 1,504 um, and the design repair sizes its buffers on straight wires, so it sees neither the detour nor the routed length. Two more sit behind clkbuf_1 buffers that the repair put on long wires; a study that kept the drive-1 and drive-2 buffers out of the ECO's design repair cleared those two (r21 record, branch `eco21`, not on `main`). The clock feeder nets, most of r15's 31 pins, left the list when the tree stage began to count a feeder run's wire from branch to branch. r14, r15, r19 and r21 have missed the limit.
 - The `clk_samp` tree misses its limits at ss (4.062 ns insertion and 0.841 ns skew over all sinks). The skew is the best yet (0.861 ns in r09, 1.083 ns in r15), and the insertion is above r09's 3.647 ns, because the registers held beside their SRAM pins since r14 moved sinks away from the trunk. r05, r08 and r11 were the three designed trees, so the target stays listed with its best figure.
 - 83 clock pins are over 150 ps of slew at tt (worst 398 ps). r16 found the causes in r15's routed tree: leaf nets whose sinks spread over 300 um (a unit's SRAM registers at several macros on one tap), clock gate pins on feeder nets and the SRAM `clk0` pins. r19 built the region feeders as trees from the bottom, split the taps by spread, put the SRAM clock buffers beside their pins and gave far-flung clock gates copies; its sign-off met the clock pin slew (0 pins over), but its routed `clk_samp` tree came out at 3.457 to 5.413 ns (skew 1.956 ns), so the flow went back to r15's tree (r17 and r19 records).
-- The stages are not bit-for-bit repeatable at a fixed thread count on this machine: two clean builds of one commit wrote different clock tree and global route databases, and their figures before the ECO differ by 0.04 ns of setup (r15 record).
+- Two clean builds of c73aa86, run side by side (r14 and r15), wrote different clock tree and global route databases, and their figures before the ECO differ by 0.04 ns of setup (r15 record). Since then builds of one set of stage inputs have matched: a clean-checkout build of 2e1b10b on another 15-core machine gave r21's figures wherever they were compared (the tree and global route reports, the ECO's lines, setup, hold, power, the open items and the clock report), and r22's placed database, clock tree netlist and clock tree reports equal those of its study build of the same inputs byte for byte (r22 record).
 - The incremental route after an ECO repair stuck at a fixed count of shorts in four tries on this placement (r13, r14), so each ECO session routes the whole block again, about 40 minutes.
 - Four mutants survive sign-off's mutants check because no legal stimulus shows them at the ports; r03 gives the reason for each. Survivor 15 is caught by the gated clock check (r12), which runs outside sign-off because sign-off's design check rejects a bench that reaches inside the design.
 - With 32 taps the decimator droops 0.95 dB at 2.5 MHz and rejects aliases by 19.6 dB from 7.5 MHz. The setting follows from the planned size.
@@ -62,7 +62,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the model's tests, checks that the generated tables and test vectors equal what their generators write, runs `signoff run signoff/pelite_ddc.toml --only lock,design,bench,mutants,coverage`, the gated clock check on every bench run and its bad input, the flow through placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, the floorplan and scan rule check, the cell-list audit, the scan shift simulation through all eight chains, the four-state reset check on the RTL and the placed netlist, and the checks on bad inputs. The steps run side by side in lanes (the Makefile's CI lanes): the functional run and the RTL checks alongside synthesis and placement, and the checks on the placed database alongside each other once placement has passed. Each step writes its own log in `build/ci/logs/`, the logs are printed in step order at the end, and CI ends with a line of the form `N passed, N failed`, failing if any step failed.
+It runs the model's tests, checks that the generated tables and test vectors equal what their generators write, runs `signoff run signoff/pelite_ddc.toml --only lock,design,bench,mutants,coverage`, the gated clock check on every bench run and its bad input, the flow through placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, the floorplan and scan rule check, the cell-list audit, the scan shift simulation through all eight chains, the four-state reset check on the RTL and the placed netlist, and the checks on bad inputs. The steps run side by side in lanes (the Makefile's CI lanes): the functional run and the RTL checks alongside synthesis and placement, and the checks on the placed database alongside each other once placement has passed. Each step writes its own log in `build/ci/logs/`, the logs are printed in step order at the end, and CI ends with a line of the form `N passed, N failed`, failing if any step failed. `.ci/run` with an empty HOME passed 14 of 14 in 656 s at commit 7335414, with the r22 build sharing the machine (placement, the longest lane, took 467 s of it); the steps one after another had taken about 22 minutes.
 
 `make signoff` builds every stage from synthesis to the GDS, the ECO stage with both sessions included, writes the hand-off views and reads each one back, runs the whole sign-off and then the project's own checks (cell-list audit of every netlist, scan shift, four-state reset run, gated clock check, clock insertion and skew, floorplan check). It took about 3 h 55 min in r21 on 15 cores, 3 h 3 min of it up to the views (the run's record gives each stage), and writes the run's figures to `runs/signoff.csv`.
 

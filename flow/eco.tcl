@@ -238,15 +238,14 @@ proc route_details {report} {
     if {[catch { detailed_route -output_drc $report -verbose 1 } message]} { fail "detailed route: $message" }
     return [count_markers $report]
 }
-# After the repair, the incremental route of the scratch build and of the
-# closure build stuck at a fixed count of shorts (205, 1,394 and 1,954) that
-# more passes did not lower, in every one of four tries. The block is
-# therefore routed again from its guides, as the route stage routed it, and
-# only the antenna rounds route incrementally.
-remove_signal_wires
-file delete $out/${mode}_drc.rpt
-if {[catch { detailed_route -output_drc $out/${mode}_drc.rpt -verbose 1 } message]} { fail "detailed route: $message" }
-set markers [count_markers $out/${mode}_drc.rpt]
+# Each session routes incrementally first, so that wires the repair did not
+# touch keep their routes. In r22 every session routed the whole block again
+# from its guides, and the shift session's route moved the detours of the
+# NCO's nets after the functional session's setup repair (+0.170 ns to
+# -0.643 ns at ss). An incremental route that leaves markers falls back to a
+# route of the whole block, as earlier builds needed (they stuck at 205, 1,394
+# and 1,954 shorts before changed cells kept a free site on each side).
+set markers [route_details $out/${mode}_drc.rpt]
 step_done detailed_route
 
 # The free sites beside added and resized cells served the route above, and

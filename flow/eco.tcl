@@ -262,7 +262,8 @@ while {[set antennas [check_antennas -report_file $out/${mode}_antenna.rpt]] && 
     incr round
     puts "eco: $antennas nets over the antenna ratio, repair round $round"
     foreach {net rule} $trunk_rules { $net setNonDefaultRule NULL }
-    repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+    # As in the route stage, the repair's global route may not stop on congestion (GRT-0232).
+    repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin -allow_congestion
     foreach {net rule} $trunk_rules { $net setNonDefaultRule $rule }
     if {[catch { check_placement -verbose } message]} { fail "placement is not legal after antenna repair: $message" }
     set markers [route_details $out/${mode}_drc.rpt]

@@ -32,7 +32,11 @@ set round 0
 while {[set antennas [check_antennas -report_file $out/antenna.rpt]] && $round < $antenna_rounds} {
     incr round
     puts "route: $antennas nets over the antenna ratio, repair round $round"
-    repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+    # The repair's own global route of the diodes' connections starts from
+    # the detailed wires and can stop with GRT-0232 on congestion that the
+    # detailed route already resolved (r23b, after 6 jumpers and 114 diodes).
+    # The detailed route that follows is judged by its markers instead.
+    repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_margin -allow_congestion
     if {[catch { check_placement -verbose } message]} { fail "placement is not legal after antenna repair: $message" }
     set markers [route_details $out/drc.rpt]
     step_done antenna_round_$round

@@ -125,6 +125,29 @@ foreach row {south north} {
     }
 }
 
+# WRITE PORT BANDS
+# Each SRAM's write port (din0, wmask0, clk0) is on its outer edge, and its
+# registers stand beside the pins. At the placement density alone the NCO's
+# logic filled the band below the forward bank in column 1 to 40 to 60%, and
+# the global router detoured short nets there by up to 2.5 mm (r22). The
+# placer therefore fills only part of a band along every write port edge.
+# The blockages are soft, so the repair and the legalizer may still use them.
+foreach {prefix slot} $slots {
+    lassign $slot column row
+    set x0 [expr {round(([dict get $column_x $column] - $macro_halo) * $dbu)}]
+    set x1 [expr {round(([dict get $column_x $column] + $sram_width + $macro_halo) * $dbu)}]
+    if {$row eq "south"} {
+        set y1 [expr {round(([dict get $row_y $row] - $macro_halo) * $dbu)}]
+        set y0 [expr {$y1 - round($write_band * $dbu)}]
+    } else {
+        set y0 [expr {round(([dict get $row_y $row] + $sram_height + $macro_halo) * $dbu)}]
+        set y1 [expr {$y0 + round($write_band * $dbu)}]
+    }
+    set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    $blockage setSoft
+    $blockage setMaxDensity $write_band_density
+}
+
 # PINS
 # The ADC bus and its clock enter at the west end of the south edge. The
 # outputs leave east from the middle channel, where the reorder SRAM's read

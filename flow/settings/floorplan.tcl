@@ -8,6 +8,11 @@ set column_channel 55.0
 set row_channel 300.0
 set macro_halo 10.0
 
+# Placement in the band along each SRAM's write port edge, as a share of the
+# band's sites (percent) that the global placer may fill.
+set write_band 90.0
+set write_band_density 50
+
 # TAPS
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14

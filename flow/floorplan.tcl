@@ -130,12 +130,13 @@ foreach row {south north} {
 # registers stand beside the pins. At the placement density alone the NCO's
 # logic filled the band below the forward bank in column 1 to 40 to 60%, and
 # the global router detoured short nets there by up to 2.5 mm (r22). The
-# placer therefore fills only part of a band along every write port edge.
-# The blockages are soft, so the repair and the legalizer may still use them.
+# placer therefore fills a band along every write port edge to half of its
+# density only. The blockages are soft, so the repair and the legalizer may
+# still use them. Column 4's band stops at the core's east edge.
 foreach {prefix slot} $slots {
     lassign $slot column row
     set x0 [expr {round(([dict get $column_x $column] - $macro_halo) * $dbu)}]
-    set x1 [expr {round(([dict get $column_x $column] + $sram_width + $macro_halo) * $dbu)}]
+    set x1 [expr {min(round(([dict get $column_x $column] + $sram_width + $macro_halo) * $dbu), [[$block getCoreArea] xMax])}]
     if {$row eq "south"} {
         set y1 [expr {round(([dict get $row_y $row] - $macro_halo) * $dbu)}]
         set y0 [expr {$y1 - round($write_band * $dbu)}]

@@ -8,8 +8,9 @@ set column_channel 55.0
 set row_channel 300.0
 set macro_halo 10.0
 
-# Placement in the band along each SRAM's write port edge, as a share of the
-# band's sites (percent) that the global placer may fill.
+# Band along each SRAM's write port edge, measured from the halo. The global
+# placer blocks the other half of its sites, so cells there reach half of the
+# placement density.
 set write_band 90.0
 set write_band_density 50
 

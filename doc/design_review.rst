@@ -190,3 +190,34 @@ The floorplan change of the second closure round (the reorder SRAM in the south-
      - note
      - The Floorplan section gives 286 um and the crossing counts against the channels' tracks.
      - floorplan check on every placed database
+
+Write port band round
+---------------------
+
+The write port bands (Floorplan section of the specification) were reviewed against the requirements and the changed plan alone, before the build that first carries them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - The band moves detours rather than removing them. Nets with guides over three times their pin box fall from 138 to 53 below column 1, but rise from 40 to 132 in the west strip beside column 1, where the same bank's ``addr0``, ``csb0`` and ``web0`` pins face the strip (y = 286 to 429 um).
+     - moderate
+     - The plan now says where the detours went. Whether the paths that miss after the band run there is read from the release run's worst setup paths.
+     - release run r23c, the ECO's extraction and sign-off's setup paths
+   * - B2
+     - The plan said that the placer may fill half of the band's sites. The placer blocks every other site and counts them as fixed area, so cells reach half of the placement density (0.20), not half of the sites.
+     - note
+     - The plan and the settings now give the limit as half of the placement density.
+     - placed density map of the band in the release run
+   * - B3
+     - The band's rectangle was not fixed by the text, and column 4's band ran 10 um past the core's east edge.
+     - note
+     - The band starts at the halo and runs 90 um into the strip, and it is clipped to the core.
+     - r23c's floorplan database, read back: seven bands at y = 158.40 to 248.40 um (south row) and 1,356.78 to 1,446.78 um (north row), column 4's ending at the core's edge (x = 2,380.50 um)
+

@@ -440,6 +440,8 @@ Utilization counts standard cells, taps and macros over the core. The SRAMs take
 Every SRAM is written through port 0 and read through port 1. Port 0's pins are on the macro's south edge (``din0``, ``wmask0``, ``clk0``, one ``addr0`` bit) and west edge (``addr0``, ``csb0``, ``web0``), and port 1's on the north edge (``dout1``, ``clk1``, one ``addr1`` bit), the east edge (``csb1``, three ``addr1`` bits) and the east end of the south edge (four ``addr1`` bits). The south row is R0 and the north row MX, so the read ports face the middle channel and the write ports face the outer strips. A net between the middle channel and an outer strip crosses a row, which blocks met1 to met4, through a 55 um column channel or round the macros. On the placed database of the plan below, 138 signal nets join the middle channel to the south strip and 146 to the north strip, counted east of the west strip (r21's floorplan: 109 and 219). The three channels of a row hold about 500 vertical tracks on met2 and met4 (0.46 and 0.92 um pitch over 55 um), so the crossings take about 30% of them, and the channels keep their width and stay free of cells.
 
 The reorder SRAM in the north-east slot put its write registers and ``clk0``, the block's farthest sinks at 3.8 mm from the clock root, in the corner. In the south row they are 2.5 mm away, on the south strip, which the clock reaches along the south edge. The readout's 32 data bits still cross a row, from the inverse banks' read registers in the middle channel to ``din0`` in the south strip, as they crossed the north row before. The register port was also tried at the west end of the north edge, above the NCO. It pulled the NCO and the configuration registers into the south-west corner, and the global route overflowed there (55 tiles) with 0.8 pF nets, so the port stays above column 2.
+Each SRAM's write port edge (the south edge in the south row, the north edge in the north row) has a band that starts at the halo and runs 90 um into the strip, as wide as the macro with its halo and clipped to the core. The global placer treats every other site of the band as blocked, so cells reach half of the placement density there (0.20 against 0.40). At the placement density alone the NCO's logic (about 34,000 um2 of cells) filled the south strip below column 1 at 35 to 60% right up to the forward bank's write port, and the global router detoured short nets there by up to 2.5 mm: 138 nets had guides over three times their pin box, against 84 or fewer in any other zone. With the band the count below column 1 falls to 53 and setup before the global-route repair goes from -2.157 to -1.115 ns. The detours move in part to the west strip beside column 1 (the decimator, y = 258 to 656 um), which takes 132 such nets against 40 before, where the same bank's ``addr0``, ``csb0`` and ``web0`` pins face the strip. A band with a quarter of the sites made the global route overflow. The blockages are soft, so repair buffers, clock buffers and the legalizer may use the band.
+
 * Power: met1 rails, met4 vertical straps and met5 horizontal straps, which are the block's supply pins for the chip's met5. Over the SRAMs the met5 straps land on the SRAMs' met4 rings. Signals use met1 to met4 only.
 * Clock: the root at the south-west corner drives one feeder for the front end and one for each column's share of each zone (south strip, middle channel, north strip). A feeder runs north up the west strip to its own strip or channel and then east along it, with repeaters where its load needs them, so no feeder crosses an SRAM row. Sinks are grouped by zone before they are split into taps by unit, so that no tap's net has sinks on both sides of a row. The tree builder builds below the taps. Each SRAM clock pin has a buffer of its own beside it, outside the halo on the pin's edge, fed from the zone that the pin faces. The branches differ in length, so after the tree is built every branch that is early against the latest gets delay buffers at its input, whole branches first and then single leaves, as the latency budget below sets out.
 

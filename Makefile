@@ -174,12 +174,13 @@ $(ROUTE_DB): $(BUILD)/route/inputs.sha256
 	$(AUDIT) $(BUILD)/route/$(TOP).v | tee $(BUILD)/route/audit.txt
 
 # ECO
-# Repair on the routed wires with the functional constraints and then with
-# the shift ones, each in a session of its own and each followed by a route of
-# the whole block (about 40 minutes a session at 8 threads). The shift session
-# repairs hold and removal under the shift constraints, which the functional
-# ones hide, and the slew misses that the first session's route left.
-ECO_MODES ?= func shift
+# Repair on the routed wires with the shift constraints and then with the
+# functional ones, each in a session of its own and each followed by a route.
+# The shift session repairs hold and removal under the shift constraints,
+# which the functional ones hide. The functional session comes last, so that
+# setup is repaired on the wires that the last route leaves (in r22 the shift
+# session's route took functional setup from +0.170 to -0.643 ns).
+ECO_MODES ?= shift func
 ECO_SETTINGS := $(addprefix flow/settings/,floorplan.tcl place.tcl cts.tcl route.tcl eco.tcl)
 $(BUILD)/eco/inputs.sha256: flow/eco.tcl flow/eco_long_nets.tcl flow/eco_extract.tcl flow/common.tcl $(ECO_SETTINGS) $(ROUTE_DB) \
 		constraints/func.sdc constraints/shift.sdc $(RC_SCRIPT) $(LIB_SLOW) $(LIB_TYPICAL) $(LIB_FAST) FORCE

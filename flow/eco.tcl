@@ -210,7 +210,10 @@ proc route_details {report} {
         file delete $report
         if {![catch { tee -variable output [list detailed_route -output_drc $report -verbose 1 \
                 -droute_end_iter $::eco_route_iterations] } message]} break
-        if {![regexp {Pin (\S+) does not have access point} $output -> pin]} { fail "detailed route: $message" }
+        if {![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+            puts "eco: the incremental route stopped ($message); every signal wire is removed and the block is routed again"
+            return [route_whole_block $report]
+        }
         set slash [string last / $pin]
         set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
         if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} [string range $pin 0 [expr {$slash - 1}]]]] }
@@ -233,6 +236,14 @@ proc route_details {report} {
 
     file copy -force $report $report.incremental
     puts "eco: the incremental route left $markers markers; every signal wire is removed and the block is routed again"
+    return [route_whole_block $report]
+}
+
+# The incremental route of r23c's shift session stopped after its third pass
+# with a connectivity error (DRT-0206) and no net named, so any stop other
+# than a pin without access point also falls back to a route of the whole
+# block.
+proc route_whole_block {report} {
     remove_signal_wires
     file delete $report
     if {[catch { detailed_route -output_drc $report -verbose 1 } message]} { fail "detailed route: $message" }

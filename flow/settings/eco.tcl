@@ -8,7 +8,9 @@ set eco_rc_rules {
 set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_setup_margin 0.05
-set eco_hold_margin 0.05
+# r23c's functional session needed no hold repair at 0.05 ns, and its route
+# then left scan paths at -0.024 ns at ff, so the margin covers that move.
+set eco_hold_margin 0.1
 
 # Each round of antenna repair costs one more detailed route of the whole block.
 set eco_antenna_rounds 2

@@ -26,7 +26,7 @@ Signal pins sit on the edges, on met2 along the north and south edges (0.14 x 0.
    * - east
      - met3
      - ``out_valid``, ``out_i``, ``out_q``
-     - y = 767.4 to 832.7 um
+     - y = 589.9 to 655.2 um
    * - north
      - met2
      - ``clk_cfg``, ``rst_cfg_n``, ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``cfg_ack``, ``cfg_rdata``
@@ -37,12 +37,12 @@ Signal pins sit on the edges, on met2 along the north and south edges (0.14 x 0.
      - y = 800.0 to 802.1 um
    * - west
      - met3
-     - ``scan_in``
-     - y = 62.9 to 1,006.7 um, each at the height of its chain's first flop
+     - ``scan_out``
+     - y = 1,157.0 to 1,171.3 um
    * - west
      - met3
-     - ``scan_out``
-     - y = 546.4 to 1,399.1 um, each at the height of its chain's last flop
+     - ``scan_in``
+     - y = 1,565.0 to 1,579.3 um
 
 The layout (``pelite_ddc.gds``) has a label and a pin shape for each pin of the abstract, and its top cell spans the outline.
 

@@ -249,14 +249,15 @@ proc route_whole_block {report} {
     if {[catch { detailed_route -output_drc $report -verbose 1 } message]} { fail "detailed route: $message" }
     return [count_markers $report]
 }
-# Each session routes incrementally first, so that wires the repair did not
-# touch keep their routes. In r22 every session routed the whole block again
-# from its guides, and the shift session's route moved the detours of the
-# NCO's nets after the functional session's setup repair (+0.170 ns to
-# -0.643 ns at ss). An incremental route that leaves markers falls back to a
-# route of the whole block, as earlier builds needed (they stuck at 205, 1,394
-# and 1,954 shorts before changed cells kept a free site on each side).
-set markers [route_details $out/${mode}_drc.rpt]
+# Each session routes the whole block again from its guides. In r23e, whose
+# sessions routed incrementally first, sign-off found 19 clock feeder nets
+# open to antenna diodes and delay buffers, and the second session's
+# incremental route had stopped with a connectivity error (DRT-0206). Only
+# the antenna rounds route incrementally.
+remove_signal_wires
+file delete $out/${mode}_drc.rpt
+if {[catch { detailed_route -output_drc $out/${mode}_drc.rpt -verbose 1 } message]} { fail "detailed route: $message" }
+set markers [count_markers $out/${mode}_drc.rpt]
 step_done detailed_route
 
 # The free sites beside added and resized cells served the route above, and

@@ -8,11 +8,7 @@ set eco_rc_rules {
 set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_setup_margin 0.05
-# A session's route moves the clock arrival at scan paths between gated and
-# free branches. In r23c the functional route took such a path from +0.102 to
-# -0.024 ns at ff and the shift route one from its repaired +0.102 to -0.043
-# ns, so hold is repaired to 0.2 ns.
-set eco_hold_margin 0.2
+set eco_hold_margin 0.05
 
 # Each round of antenna repair costs one more detailed route of the whole block.
 set eco_antenna_rounds 2

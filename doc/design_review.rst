@@ -209,12 +209,12 @@ The write port bands (Floorplan section of the specification) were reviewed agai
      - The band moves detours rather than removing them. Nets with guides over three times their pin box fall from 138 to 53 below column 1, but rise from 40 to 132 in the west strip beside column 1, where the same bank's ``addr0``, ``csb0`` and ``web0`` pins face the strip (y = 286 to 429 um).
      - moderate
      - The plan now says where the detours went. Whether the paths that miss after the band run there is read from the release run's worst setup paths.
-     - release run r23c, the ECO's extraction and sign-off's setup paths
+     - r23e's sign-off: setup at ss is met at +0.352 ns, with the worst path inside the NCO (``u_nco.offset[4]`` to ``u_nco.g_compress[3].a_re[0]``), and no electrical miss
    * - B2
      - The plan said that the placer may fill half of the band's sites. The placer blocks every other site and counts them as fixed area, so cells reach half of the placement density (0.20), not half of the sites.
      - note
      - The plan and the settings now give the limit as half of the placement density.
-     - placed density map of the band in the release run
+     - r23c's placed database (equal to r23e's): cells fill 10.2% of the band below column 1 and 2.4 to 5.6% of the others
    * - B3
      - The band's rectangle was not fixed by the text, and column 4's band ran 10 um past the core's east edge.
      - note

@@ -451,7 +451,7 @@ Placement and routing
 * SRAM registers. Every register that drives an SRAM input or takes its read data is placed before global placement at a free slot outside the halo, opposite its pin, and held there while the placer spreads the rest of the logic around it. It is released to the detailed placer afterwards. The read half cycle then has the wire to the next row of cells only, and the write nets stay short. ``flow/sram_registers.tcl`` finds these registers by their connections to the SRAM pins.
 * SRAM input buffers. Every SRAM input that is not tied gets a buf_4 beside its pin. The buffers are not held against repair, because hold repair stops (RSZ-3009) when a held buffer is the only load that it could split off. A long net then ends on the buffer's gate (0.2475 um2) and not on the SRAM pin's (0.06 um2, the gate area that the flow gives the view), so the antenna ratio at the pin is about four times lower, and the pin's slew is the buffer's.
 * Long wires. The placement, routing and ECO repairs buffer any signal wire longer than 600 um. buf_4 at ss_100C_1v60 adds about 4.2 ns of output slew per pF (its rise transition table between 0.09 and 0.33 pF), and a met2 or met3 signal wire as extracted carries about 0.2 fF/um, so a straight wire of 800 um with a 0.03 pF load gives 0.19 pF and about 0.8 ns. Detailed routing does not keep wires straight beside the SRAMs. In r15 the one signal net over the 1 ns limit ran 770 um between its pins and was routed 1,825 um around a coefficient SRAM, and its loads reached 1.07 ns at ss on a clkbuf_16 driver. At 600 um the same detour gives 0.65 to 0.83 ns, as the slew goes with the square of the length or with the length.
-* ECO. After detailed routing the block is repaired on its extracted wires, with the kit's extraction rules for each corner (max at ss, nominal at tt, min at ff), as sign-off extracts. The shift session runs first and repairs slew, capacitance and fanout, then hold and removal under the shift constraints. It is a session of its own, because the functional constraints' false hold paths from the reset pins and between the clocks would hide the shift-mode removal checks at the ``clk_cfg`` reset synchronizer and the scan hop into ``clk_cfg``. The functional session follows and repairs slew, capacitance and fanout, then setup, then hold, so setup is repaired on the wires that the last route leaves. In r22 the functional session came first, and the shift session's route of the whole block moved the detours of the NCO's nets after the setup repair, so functional setup fell from +0.170 to -0.643 ns with no later repair. The design repair sizes its buffers on straight Steiner wires and does not see a detour round an SRAM, so each signal net that it leaves over the slew limit at ss on its extracted wires is then taken along its routed path. A buffer that stands across an SRAM from all its loads is moved to their side if its own input net stays shorter than the routed net, and any other net is split on its routed path by buf_4 to clkbuf_16 buffers, each sized by the routed wire that it drives. Drive-1 and drive-2 buffers are kept out of the design repair, because in r21 they were left driving long routed wires. Hold is repaired to 0.2 ns, because a session's route moves the clock arrival at scan paths between gated and free branches: in r23c the functional route took one from +0.102 to -0.024 ns at ff, and the shift route took one from its repaired +0.102 to -0.043 ns. Each session keeps unchanged cells in place and a site free beside each changed one, routes the changed nets incrementally and runs up to two antenna rounds. When an incremental route leaves markers or stops with a router error (a connectivity error, DRT-0206, in r23c's shift session), every signal wire is removed and the whole block is routed again from its guides. ``ECO_MODES`` names the sessions (both by default). A repair whose route is not clean is rejected, and its input database goes on. The functional timing is extracted and reported again at the end.
+* ECO. After detailed routing the block is repaired on its extracted wires, with the kit's extraction rules for each corner (max at ss, nominal at tt, min at ff), as sign-off extracts. The shift session runs first and repairs slew, capacitance and fanout, then hold and removal under the shift constraints. It is a session of its own, because the functional constraints' false hold paths from the reset pins and between the clocks would hide the shift-mode removal checks at the ``clk_cfg`` reset synchronizer and the scan hop into ``clk_cfg``. The functional session follows and repairs slew, capacitance and fanout, then setup, then hold, so setup is repaired on the wires that the last route leaves. In r22 the functional session came first, and the shift session's route of the whole block moved the detours of the NCO's nets after the setup repair, so functional setup fell from +0.170 to -0.643 ns with no later repair. The design repair sizes its buffers on straight Steiner wires and does not see a detour round an SRAM, so each signal net that it leaves over the slew limit at ss on its extracted wires is then taken along its routed path. A buffer that stands across an SRAM from all its loads is moved to their side if its own input net stays shorter than the routed net, and any other net is split on its routed path by buf_4 to clkbuf_16 buffers, each sized by the routed wire that it drives. Drive-1 and drive-2 buffers are kept out of the design repair, because in r21 they were left driving long routed wires. Hold is repaired to 0.05 ns. Each session keeps unchanged cells in place and a site free beside each changed one, then routes the whole block again from its guides and runs up to two antenna rounds, which route incrementally. In r23e the sessions routed the changed nets incrementally instead. The first session's incremental route converged in 240 s, but it left 19 ``clk_samp`` feeder nets open, which sign-off found, and the second session's incremental route stopped with a connectivity error (DRT-0206). Those routes also moved clock arrivals at ff by up to 0.14 ns, which a hold margin of 0.2 ns (1,676 buffers) did not cover. ``ECO_MODES`` names the sessions (both by default). A repair whose route is not clean is rejected, and its input database goes on. The functional timing is extracted and reported again at the end.
 
 Layout
 ------

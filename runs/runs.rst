@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below was made with ``make`` from the committed scripts, at 4 OpenROAD threads (8 for detailed routing), except r05, r07, r11, r13 and r16 and the studies in the r17, r21 and r22 records, which ran on scratch copies, and r10, whose GDS rule was run by hand on r09's final results. r12 ran only the RTL checks. Setup slack is at ss_100C_1v60 with 5% derates (10% on the SRAMs) and 375 ps of uncertainty, with ideal clocks before the tree and propagated clocks after it. Hold is judged only after the tree.
+Every run below was made with ``make`` from the committed scripts, at 4 OpenROAD threads (8 for detailed routing), except r05, r07, r11, r13 and r16 and the studies in the r17, r21, r22 and r23 records, which ran on scratch copies, and r10, whose GDS rule was run by hand on r09's final results. r12 ran only the RTL checks. Setup slack is at ss_100C_1v60 with 5% derates (10% on the SRAMs) and 375 ps of uncertainty, with ideal clocks before the tree and propagated clocks after it. Hold is judged only after the tree.
 
 .. list-table::
    :header-rows: 1
@@ -196,5 +196,50 @@ Every run below was made with ``make`` from the committed scripts, at 4 OpenROAD
      - 0
      - router 0, antenna 0, drc 0, lvs clean
      - 0 slew pins; 62 clock pins over 150 ps; ``clk_samp`` 3.377 to 4.751 ns over all sinks (skew 1.373, kit's max RC)
+   * - r23a
+     - ``TAPS`` = 32, 3d1eb43
+     - ECO functional session from an empty build (r22's floorplan, incremental ECO routes); stopped in its first antenna round's route of the whole block
+     - -2.621 in the ECO's extraction before the repair, as r22
+     - 0
+     - not reached
+     - 0
+     - router 0 after the route stage
+     - 470 slew, capacitance and fanout lines before the ECO, as r22
+   * - r23b
+     - ``TAPS`` = 32, 3e233e4
+     - route stage from an empty build (write port bands); stopped in antenna repair (GRT-0232)
+     - -1.115 at global route before repair
+     - -15.864
+     - not reached
+     - 0
+     - detailed route converged (0 markers) before the antenna repair
+     - ``clk_samp`` 3.133 to 4.078 ns at global route (skew 0.945)
+   * - r23c
+     - ``TAPS`` = 32, 3a891e1
+     - ECO from an empty build (bands, antenna repair allowing congestion, ``func`` then ``shift``); stopped in the shift session's route (DRT-0206)
+     - +0.265 in the ECO's extraction after ``func`` (-0.603 before)
+     - 0
+     - -0.024 at ff after ``func`` (scan paths)
+     - 0
+     - router 0, antenna 0 after ``func``
+     - 0 slew, capacitance and fanout lines after ``func`` (386 before)
+   * - r23d
+     - ``TAPS`` = 32, 1d5b4fb
+     - stopped in the route stage, once r23c's ECO at the same commit showed hold moving after the route
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - not reached
+   * - r23e
+     - ``TAPS`` = 32, 3ea2a19
+     - GDS from an empty build, ECO (``shift`` then ``func``, the functional session rejected), views (SPEF read-back failed); sign-off run and project checks by hand (read the pending rows of 9f3e35c)
+     - +0.352 in sign-off
+     - 0
+     - -0.0036 at ff in sign-off (2 endpoints)
+     - 0
+     - router 0 after the shift session; 19 open feeder nets in sign-off's routing and LVS; drc 68 minimum-area markers (37 m3.6, 31 m4.4a) on the same nets
+     - 0 slew pins; 97 clock pins over 150 ps; port skew 0.568 ns; ``clk_samp`` 2.943 to 4.218 ns over all sinks (skew 1.274, open feeders)
 
-Records: r01 (first synthesis and the choice of ``TAPS``), r02 (placement on the designed floorplan), r03 (mutants and the tests that answered them), r04 (first clock tree and routing pass), r05 (designed clock trunk, first attempt), r06 (logic checks on the clock-tree netlist), r07 (spread placement and the first converged detailed route), r08 (designed clock trunk in the flow), r09 (first routed GDS and the whole sign-off run), r10 (NPC gaps merged in the GDS stage), r11 (third clock tree attempt: slew and routed balance), r12 (gated clock check), r13 (ECO stage trials), r14 (closure build, functional ECO session), r15 (release build and release 1.0), r16 (clock pin slew: cause and tree trials), r17 and r18 (region feeders as trees and clock gate copies), r19 (closure build with the feeder trees), r21 (closure build with banded scan chains and counted feeder runs, with r20 and the studies beside it), r22 (closure build with the reorder SRAM in the south-east slot, feeders by zone and the ECO's long-net step, with the floorplan and tree studies before it).
+Records: r01 (first synthesis and the choice of ``TAPS``), r02 (placement on the designed floorplan), r03 (mutants and the tests that answered them), r04 (first clock tree and routing pass), r05 (designed clock trunk, first attempt), r06 (logic checks on the clock-tree netlist), r07 (spread placement and the first converged detailed route), r08 (designed clock trunk in the flow), r09 (first routed GDS and the whole sign-off run), r10 (NPC gaps merged in the GDS stage), r11 (third clock tree attempt: slew and routed balance), r12 (gated clock check), r13 (ECO stage trials), r14 (closure build, functional ECO session), r15 (release build and release 1.0), r16 (clock pin slew: cause and tree trials), r17 and r18 (region feeders as trees and clock gate copies), r19 (closure build with the feeder trees), r21 (closure build with banded scan chains and counted feeder runs, with r20 and the studies beside it), r22 (closure build with the reorder SRAM in the south-east slot, feeders by zone and the ECO's long-net step, with the floorplan and tree studies before it), r23 (closure build with the write port bands and the functional ECO session last, with the band studies and the stopped runs r23a to r23d).

@@ -4,7 +4,7 @@ Pelite-DDC is the digital downconverter and blind I/Q image corrector of a satel
 
 ![Routed layout, run r21](runs/r21_final.png)
 
-**Status: not signed off.** The run of record is still r21 (release 1.1, tag `v1.1`, commit 7d6c54b), which printed **SIGNOFF OPEN: 27 checks passed, clocks and electrical open**, and the table below comes from it. The flow at the head of `main` is r22's (commit 7335414: the reorder SRAM in the south-east slot, clock feeders by zone, SRAM clock buffers beside their pins, and the ECO's long-net step). r22 built it with one `make signoff` from an empty build folder and printed **SIGNOFF OPEN: 27 checks passed, slack and clocks open**: the electrical row is met (0 slew pins, against 35) and clock pin slew is down to 350 ps on 62 pins, but functional setup at ss missed by 0.645 ns and the `clk_samp` skew over every sink grew to 1.373 ns (insertion 4.751 ns, on the kit's max RC), both from congestion in the south strip below column 1 (`runs/r22_closure.rst`). r22 is therefore not a release, and `signoff/pending` lists its misses. Release 1.0 (tag `v1.0`) was r15.
+**Status: not signed off.** The run of record is still r21 (release 1.1, tag `v1.1`, commit 7d6c54b), which printed **SIGNOFF OPEN: 27 checks passed, clocks and electrical open**, and the table below comes from it. Release 1.0 (tag `v1.0`) was r15. Two closure builds have followed. r22 (commit 7335414) met the electrical row but missed setup at ss by 0.645 ns and grew the `clk_samp` skew, both from congestion below the forward bank in column 1. r23e (commit 3ea2a19, the flow at the head of `main` less its last ECO change) added soft placement bands along the SRAMs' write ports and moved the functional ECO session last. Its sign-off met setup at ss (+0.352 ns) and the electrical row, but found 19 `clk_samp` feeder nets open after the ECO's incremental routes, 2 hold endpoints short by 3.6 ps at ff, a port skew of 0.568 ns against 0.5 ns and clock pin slew of 305 ps on 97 pins, so it is not a release (`runs/r23_closure.rst`). The ECO at the head of `main` routes the whole block again in each session, as r22 did, with the shift session first. `signoff/pending` lists r23e's misses.
 
 ## Targets and results
 
@@ -42,11 +42,11 @@ The RTL is frozen at commit 53c95b4, the last change to `rtl/` and `design.json`
 
 ## Open items
 
-- After the ECO, 35 pins are over the 1 ns slew limit at ss (worst 4.237 ns), all on six signal nets. The worst two run between the north-row strip and the middle channel round a coefficient SRAM: the column channels beside the north row were full, so one net of 445 um between its pins was global-routed over 1,311 x 1,504 um, and the design repair sizes its buffers on straight wires, so it sees neither the detour nor the routed length. Two more sit behind clkbuf_1 buffers that the repair put on long wires; a study that kept the drive-1 and drive-2 buffers out of the ECO's design repair cleared those two (r21 record, branch `eco21`, not on `main`). The clock feeder nets, most of r15's 31 pins, left the list when the tree stage began to count a feeder run's wire from branch to branch. r14, r15, r19 and r21 have missed the limit.
-- The `clk_samp` tree misses its limits at ss (4.062 ns insertion and 0.841 ns skew over all sinks). The skew is the best yet (0.861 ns in r09, 1.083 ns in r15), and the insertion is above r09's 3.647 ns, because the registers held beside their SRAM pins since r14 moved sinks away from the trunk. r05, r08 and r11 were the three designed trees, so the target stays listed with its best figure.
-- 83 clock pins are over 150 ps of slew at tt (worst 398 ps). r16 found the causes in r15's routed tree: leaf nets whose sinks spread over 300 um (a unit's SRAM registers at several macros on one tap), clock gate pins on feeder nets and the SRAM `clk0` pins. r19 built the region feeders as trees from the bottom, split the taps by spread, put the SRAM clock buffers beside their pins and gave far-flung clock gates copies; its sign-off met the clock pin slew (0 pins over), but its routed `clk_samp` tree came out at 3.457 to 5.413 ns (skew 1.956 ns), so the flow went back to r15's tree (r17 and r19 records).
-- Two clean builds of c73aa86, run side by side (r14 and r15), wrote different clock tree and global route databases, and their figures before the ECO differ by 0.04 ns of setup (r15 record). Since then builds of one set of stage inputs have matched: a clean-checkout build of 2e1b10b on another 15-core machine gave r21's figures wherever they were compared (the tree and global route reports, the ECO's lines, setup, hold, power, the open items and the clock report), and r22's placed database, clock tree netlist and clock tree reports equal those of its study build of the same inputs byte for byte (r22 record).
-- The incremental route after an ECO repair stuck at a fixed count of shorts in four tries on this placement (r13, r14), so each ECO session routes the whole block again, about 40 minutes.
+- r21 left 35 pins over the 1 ns slew limit at ss on six signal nets, most of them detoured round an SRAM. The ECO's long-net step, which buffers a net along its routed path or moves its repair buffer to its loads' side, met the electrical row in r22 and r23e (0 slew pins).
+- The `clk_samp` tree misses its limits at ss: 4.062 ns insertion and 0.841 ns skew over all sinks in r21 (4.233 and 0.898 ns on the kit's max RC, the measure since r22), 4.751 and 1.373 ns in r22. In r23e the clock report read 4.218 ns and 1.274 ns, but 19 open feeder nets make that figure no measure of the tree. The tree stage's balance of about 0.5 ns does not survive the route, and the gated groups behind gate root buffers farther than 2.4 mm from the root lie beyond 3.5 ns (the specification's latency budget). r05, r08, r11 and the tree by zone of r22 were the designed trees, so the target stays listed with its best figure.
+- Clock pins over 150 ps of slew at tt: 83 in r21 (398 ps), 62 in r22 (350 ps), 97 in r23e (305 ps). r16 found the causes in r15's routed tree: leaf nets whose sinks spread over 300 um, clock gate pins on feeder nets and the SRAM `clk0` pins. The SRAM pins left the list in r22, when their buffers moved beside them. r19 met the limit with feeders built as trees, but its routed tree came out at 3.457 to 5.413 ns (skew 1.956 ns).
+- Two clean builds of c73aa86, run side by side (r14 and r15), wrote different clock tree and global route databases, and their figures before the ECO differ by 0.04 ns of setup (r15 record). Since then builds of one set of stage inputs have matched. A clean-checkout build of 2e1b10b on another 15-core machine gave r21's figures wherever they were compared, and r22's placed database equals that of its study build byte for byte (r22 record). On this round's machine a study build of r22's inputs had r22's global route wirelength (2,901,167 um), r23a's placed and global route databases equal that study's byte for byte and its ECO began at r22's -2.621 ns and 470 lines, and r23e's routed database equals r23c's (r23 record). The note rests on those runs.
+- Each ECO session routes the whole block again, about 12 minutes at 8 threads. r23e's sessions routed incrementally: the first session's route converged in 240 s but left 19 `clk_samp` feeder nets open, which sign-off found (routing and parasitics), and the second session's incremental route stopped with a connectivity error (DRT-0206). Its functional session's routes then stuck at 176 markers, and the ECO rejected that session. r23e's hold at ff (-3.6 ps on 2 endpoints) and port skew (0.568 ns against 0.5 ns) were measured on that tree with its open feeders.
 - Four mutants survive sign-off's mutants check because no legal stimulus shows them at the ports; r03 gives the reason for each. Survivor 15 is caught by the gated clock check (r12), which runs outside sign-off because sign-off's design check rejects a bench that reaches inside the design.
 - With 32 taps the decimator droops 0.95 dB at 2.5 MHz and rejects aliases by 19.6 dB from 7.5 MHz. The setting follows from the planned size.
 - The blind update keeps `w[k] - w[m]` fixed, so a mismatch that needs different coefficients in the two bins of a pair is corrected only in proportion to their power imbalance (the specification's Corrector section).
@@ -62,11 +62,11 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the model's tests, checks that the generated tables and test vectors equal what their generators write, runs `signoff run signoff/pelite_ddc.toml --only lock,design,bench,mutants,coverage`, the gated clock check on every bench run and its bad input, the flow through placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, the floorplan and scan rule check, the cell-list audit, the scan shift simulation through all eight chains, the four-state reset check on the RTL and the placed netlist, and the checks on bad inputs. The steps run side by side in lanes (the Makefile's CI lanes): the functional run and the RTL checks alongside synthesis and placement, and the checks on the placed database alongside each other once placement has passed. Each step writes its own log in `build/ci/logs/`, the logs are printed in step order at the end, and CI ends with a line of the form `N passed, N failed`, failing if any step failed. `.ci/run` with an empty HOME passed 14 of 14 in 656 s at commit 7335414, with the r22 build sharing the machine (placement, the longest lane, took 467 s of it); the steps one after another had taken about 22 minutes.
+It runs the model's tests, checks that the generated tables and test vectors equal what their generators write, runs `signoff run signoff/pelite_ddc.toml --only lock,design,bench,mutants,coverage`, the gated clock check on every bench run and its bad input, the flow through placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, the floorplan and scan rule check, the cell-list audit, the scan shift simulation through all eight chains, the four-state reset check on the RTL and the placed netlist, and the checks on bad inputs. The steps run side by side in lanes (the Makefile's CI lanes): the functional run and the RTL checks alongside synthesis and placement, and the checks on the placed database alongside each other once placement has passed. Each step writes its own log in `build/ci/logs/`, the logs are printed in step order at the end, and CI ends with a line of the form `N passed, N failed`, failing if any step failed. `.ci/run` with an empty HOME passed 14 of 14 in 248 s at commit 1f021b8, with r23e's route and ECO sharing the machine; at 7335414 it had taken 656 s beside the r22 build.
 
-`make signoff` builds every stage from synthesis to the GDS, the ECO stage with both sessions included, writes the hand-off views and reads each one back, runs the whole sign-off and then the project's own checks (cell-list audit of every netlist, scan shift, four-state reset run, gated clock check, clock insertion and skew, floorplan check). It took about 3 h 55 min in r21 on 15 cores, 3 h 3 min of it up to the views (the run's record gives each stage), and writes the run's figures to `runs/signoff.csv`.
+`make signoff` builds every stage from synthesis to the GDS, the ECO stage with both sessions included, writes the hand-off views and reads each one back, runs the whole sign-off and then the project's own checks (cell-list audit of every netlist, scan shift, four-state reset run, gated clock check, clock insertion and skew, floorplan check). It took about 3 h 55 min in r21 on 15 cores, 3 h 3 min of it up to the views. In r23e the stages up to the views took 1 h 29 min on this round's machine, with other runs beside it (the run records give each stage). It writes the run's figures to `runs/signoff.csv`.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make groute`, `make route`, `make eco` (repair on the extracted wires in `func`, then in `shift`, each followed by a route of the whole block; `ECO_MODES` names the sessions), `make final` (netlists, SPEF, picture and GDS), `make views` (GDS, LEF, Liberty at ss, tt and ff, SPEF for each RC corner, netlists with and without physical cells, SDC by mode and the cell list, each read back), `make test-views`, `make check-floorplan`, `make audit`, `make scan-shift`, `make reset-xcheck`, `make gated-clock`, `make clock-report`, `make test-checks`, `make clean`. A stage is redone when the content of its inputs changes, and each stage reads only the settings of its own and earlier stages (`flow/settings/`). `build/` holds every result and is not committed.
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make groute`, `make route`, `make eco` (repair on the extracted wires in `shift`, then in `func`, each followed by an incremental route; `ECO_MODES` names the sessions), `make final` (netlists, SPEF, picture and GDS), `make views` (GDS, LEF, Liberty at ss, tt and ff, SPEF for each RC corner, netlists with and without physical cells, SDC by mode and the cell list, each read back), `make test-views`, `make check-floorplan`, `make audit`, `make scan-shift`, `make reset-xcheck`, `make gated-clock`, `make clock-report`, `make test-checks`, `make clean`. A stage is redone when the content of its inputs changes, and each stage reads only the settings of its own and earlier stages (`flow/settings/`). `build/` holds every result and is not committed.
 
 ## Documents
 

@@ -172,3 +172,37 @@ Before and after
      - 3.335 to 4.233 ns, skew 0.898 ns
      - 3.377 to 4.751 ns, skew 1.373 ns
      - 2.943 to 4.218 ns, skew 1.274 ns (open feeders)
+
+r23f: the ECO at the head of ``main`` on r23e's routed database
+----------------------------------------------------------------
+
+The ECO of commit be20669, whose flow files equal those of 67433b8 on ``main``, routes the whole block again in each session, as r21 and r22 did, keeps the shift session first and repairs hold to 0.05 ns. It ran with ``make eco`` in a scratch clone whose build folder held copies of r23e's stages up to the route, so its stamps matched and only the ECO ran, from 16:42 to 17:22, alongside r23e's sign-off. ``make signoff`` then built the final stage and the views and ran the sign-off and the project's checks on it. It is a study on r23e's database, not a build from an empty folder.
+
+.. list-table:: r23f, the ECO's own extraction (kit rules)
+   :header-rows: 1
+
+   * - point
+     - setup at ss (ns)
+     - hold at ss, tt, ff (ns)
+     - slew, capacitance and fanout lines
+   * - before, ``shift`` (shift constraints)
+     - +23.314
+     - -0.530, -0.300, -0.209
+     - 386
+   * - after ``shift`` (shift constraints)
+     - +23.320
+     - +0.313, +0.120, +0.052
+     - 0
+   * - after both, ``func``
+     - +0.265
+     - +0.313, +0.119, +0.051
+     - 0
+
+The shift session changed 118 cells (301 nets), routed the whole block in 566 s with 0 markers, and took 16 and then 1 antenna nets to 0 in two rounds. The functional session changed 19 cells (47 nets), routed in 537 s and took 7 antenna nets to 0 in one round. Neither session needed a fallback, and the shift session's extraction annotates every driver in full, where r23e's left 19 feeder drivers partial. Hold at ff stayed at +0.05 ns, where r23e's incremental routes moved it by up to 0.14 ns.
+
+Its sign-off printed ``SIGNOFF FAIL pelite_ddc (not signed off): 27 passed; failed: slack; open: clocks``. The one failure is the pending row for setup at ss, which r23f's clone still held from r22 and under which nothing fails (setup +0.265 ns at ss, ``u_nco.offset[1]`` to ``u_nco.g_compress[3].a_re[0]``). Hold is +0.052 ns at ff in both modes, port skew is met, routing, parasitics, DRC (921 s) and LVS (487 s) pass, electrical passes 19 of 19, and power is 115.02 mW. Clocks stay open on clock pin slew alone: 306.19 ps at tt on ``u_sequencer.burst_start``, 86 of 4,929 pins over 150 ps. ``make signoff-checks`` failed the clock report alone: ``clk_samp`` 3.243 to 4.199 ns at ss over every sink (skew 0.956 ns, latest ``u_sequencer.fwd_fill_data0[5]``; r21 3.335 to 4.233 ns and 0.898 ns on this measure), 1.193 to 1.530 ns at ff. The audit, scan shift, four-state reset, gated clock and floorplan checks passed.
+
+Verdict
+-------
+
+r23e is not a release. Its write port bands took setup at ss from -0.645 to +0.352 ns and kept the electrical row met, but its incremental ECO routes opened 19 feeder nets. r23f shows the ECO at the head of ``main`` on the same routed database: with the setup row out of the pending list it would end ``SIGNOFF OPEN`` with clock pin slew as the only sign-off row, and the clock report's insertion and skew as the project's own misses. A build of the head of ``main`` from an empty folder is the next step. Its stages up to the route have r23e's inputs and its ECO has r23f's, so its figures should equal r23f's, which this round has not shown.

@@ -241,5 +241,14 @@ Every run below was made with ``make`` from the committed scripts, at 4 OpenROAD
      - 0
      - router 0 after the shift session; 19 open feeder nets in sign-off's routing and LVS; drc 68 minimum-area markers (37 m3.6, 31 m4.4a) on the same nets
      - 0 slew pins; 97 clock pins over 150 ps; port skew 0.568 ns; ``clk_samp`` 2.943 to 4.218 ns over all sinks (skew 1.274, open feeders)
+   * - r23f
+     - ``TAPS`` = 32, be20669
+     - ECO (``shift`` then ``func``, whole-block routes) on a copy of r23e's stages up to the route, then final, views, whole sign-off run and project checks (read r22's pending rows)
+     - +0.265 in sign-off
+     - 0
+     - +0.052 at ff in sign-off
+     - 0
+     - router 0, antenna 0, drc 0, lvs clean
+     - 0 slew pins; 86 clock pins over 150 ps; port skew met; ``clk_samp`` 3.243 to 4.199 ns over all sinks (skew 0.956, kit's max RC)
 
-Records: r01 (first synthesis and the choice of ``TAPS``), r02 (placement on the designed floorplan), r03 (mutants and the tests that answered them), r04 (first clock tree and routing pass), r05 (designed clock trunk, first attempt), r06 (logic checks on the clock-tree netlist), r07 (spread placement and the first converged detailed route), r08 (designed clock trunk in the flow), r09 (first routed GDS and the whole sign-off run), r10 (NPC gaps merged in the GDS stage), r11 (third clock tree attempt: slew and routed balance), r12 (gated clock check), r13 (ECO stage trials), r14 (closure build, functional ECO session), r15 (release build and release 1.0), r16 (clock pin slew: cause and tree trials), r17 and r18 (region feeders as trees and clock gate copies), r19 (closure build with the feeder trees), r21 (closure build with banded scan chains and counted feeder runs, with r20 and the studies beside it), r22 (closure build with the reorder SRAM in the south-east slot, feeders by zone and the ECO's long-net step, with the floorplan and tree studies before it), r23 (closure build with the write port bands and the functional ECO session last, with the band studies and the stopped runs r23a to r23d).
+Records: r01 (first synthesis and the choice of ``TAPS``), r02 (placement on the designed floorplan), r03 (mutants and the tests that answered them), r04 (first clock tree and routing pass), r05 (designed clock trunk, first attempt), r06 (logic checks on the clock-tree netlist), r07 (spread placement and the first converged detailed route), r08 (designed clock trunk in the flow), r09 (first routed GDS and the whole sign-off run), r10 (NPC gaps merged in the GDS stage), r11 (third clock tree attempt: slew and routed balance), r12 (gated clock check), r13 (ECO stage trials), r14 (closure build, functional ECO session), r15 (release build and release 1.0), r16 (clock pin slew: cause and tree trials), r17 and r18 (region feeders as trees and clock gate copies), r19 (closure build with the feeder trees), r21 (closure build with banded scan chains and counted feeder runs, with r20 and the studies beside it), r22 (closure build with the reorder SRAM in the south-east slot, feeders by zone and the ECO's long-net step, with the floorplan and tree studies before it), r23 (closure build r23e with the write port bands and the functional ECO session last, the band studies, the stopped runs r23a to r23d, and r23f, the whole-block ECO on r23e's routed database).

@@ -4,7 +4,7 @@ Pelite-DDC is the digital downconverter and blind I/Q image corrector of a satel
 
 ![Routed layout, run r21](runs/r21_final.png)
 
-**Status: not signed off.** The run of record is still r21 (release 1.1, tag `v1.1`, commit 7d6c54b), which printed **SIGNOFF OPEN: 27 checks passed, clocks and electrical open**, and the table below comes from it. Release 1.0 (tag `v1.0`) was r15. Two closure builds have followed. r22 (commit 7335414) met the electrical row but missed setup at ss by 0.645 ns and grew the `clk_samp` skew, both from congestion below the forward bank in column 1. r23e (commit 3ea2a19, the flow at the head of `main` less its last ECO change) added soft placement bands along the SRAMs' write ports and moved the functional ECO session last. Its sign-off met setup at ss (+0.352 ns) and the electrical row, but found 19 `clk_samp` feeder nets open after the ECO's incremental routes, 2 hold endpoints short by 3.6 ps at ff, a port skew of 0.568 ns against 0.5 ns and clock pin slew of 305 ps on 97 pins, so it is not a release (`runs/r23_closure.rst`). The ECO at the head of `main` routes the whole block again in each session, as r22 did, with the shift session first. `signoff/pending` lists r23e's misses.
+**Status: not signed off.** The run of record is still r21 (release 1.1, tag `v1.1`, commit 7d6c54b), which printed **SIGNOFF OPEN: 27 checks passed, clocks and electrical open**, and the table below comes from it. Release 1.0 (tag `v1.0`) was r15. Two closure builds have followed. r22 (commit 7335414) met the electrical row but missed setup at ss by 0.645 ns and grew the `clk_samp` skew, both from congestion below the forward bank in column 1. r23e (commit 3ea2a19, the flow at the head of `main` less its last ECO change) added soft placement bands along the SRAMs' write ports and moved the functional ECO session last. Its sign-off met setup at ss (+0.352 ns) and the electrical row, but found 19 `clk_samp` feeder nets open after the ECO's incremental routes, 2 hold endpoints short by 3.6 ps at ff, a port skew of 0.568 ns against 0.5 ns and clock pin slew of 305 ps on 97 pins, so it is not a release (`runs/r23_closure.rst`). The ECO at the head of `main` (commit 67433b8) routes the whole block again in each session, as r22 did, with the shift session first. r23f ran that ECO on r23e's routed database, whose stages up to the route have the same inputs as the head of `main`, and then its final stage, views and sign-off: no opens, setup +0.265 ns at ss, hold +0.052 ns at ff, port skew met, electrical met, DRC and LVS clean, with clock pin slew (306 ps on 86 pins) the one sign-off miss besides a setup row that its pending list still held. r23f is a study on r23e's database and not a build from an empty folder, so it is not a release either. `signoff/pending` lists r23f's misses.
 
 ## Targets and results
 
@@ -43,10 +43,10 @@ The RTL is frozen at commit 53c95b4, the last change to `rtl/` and `design.json`
 ## Open items
 
 - r21 left 35 pins over the 1 ns slew limit at ss on six signal nets, most of them detoured round an SRAM. The ECO's long-net step, which buffers a net along its routed path or moves its repair buffer to its loads' side, met the electrical row in r22 and r23e (0 slew pins).
-- The `clk_samp` tree misses its limits at ss: 4.062 ns insertion and 0.841 ns skew over all sinks in r21 (4.233 and 0.898 ns on the kit's max RC, the measure since r22), 4.751 and 1.373 ns in r22. In r23e the clock report read 4.218 ns and 1.274 ns, but 19 open feeder nets make that figure no measure of the tree. The tree stage's balance of about 0.5 ns does not survive the route, and the gated groups behind gate root buffers farther than 2.4 mm from the root lie beyond 3.5 ns (the specification's latency budget). r05, r08, r11 and the tree by zone of r22 were the designed trees, so the target stays listed with its best figure.
-- Clock pins over 150 ps of slew at tt: 83 in r21 (398 ps), 62 in r22 (350 ps), 97 in r23e (305 ps). r16 found the causes in r15's routed tree: leaf nets whose sinks spread over 300 um, clock gate pins on feeder nets and the SRAM `clk0` pins. The SRAM pins left the list in r22, when their buffers moved beside them. r19 met the limit with feeders built as trees, but its routed tree came out at 3.457 to 5.413 ns (skew 1.956 ns).
+- The `clk_samp` tree misses its limits at ss: 4.062 ns insertion and 0.841 ns skew over all sinks in r21 (4.233 and 0.898 ns on the kit's max RC, the measure since r22), 4.751 and 1.373 ns in r22. In r23e the clock report read 4.218 ns and 1.274 ns, but 19 open feeder nets make that figure no measure of the tree. r23f read 3.243 to 4.199 ns (skew 0.956 ns). The tree stage's balance of about 0.5 ns does not survive the route, and the gated groups behind gate root buffers farther than 2.4 mm from the root lie beyond 3.5 ns (the specification's latency budget). r05, r08, r11 and the tree by zone of r22 were the designed trees, so the target stays listed with its best figure.
+- Clock pins over 150 ps of slew at tt: 83 in r21 (398 ps), 62 in r22 (350 ps), 97 in r23e (305 ps) and 86 in r23f (306 ps). r16 found the causes in r15's routed tree: leaf nets whose sinks spread over 300 um, clock gate pins on feeder nets and the SRAM `clk0` pins. The SRAM pins left the list in r22, when their buffers moved beside them. r19 met the limit with feeders built as trees, but its routed tree came out at 3.457 to 5.413 ns (skew 1.956 ns).
 - Two clean builds of c73aa86, run side by side (r14 and r15), wrote different clock tree and global route databases, and their figures before the ECO differ by 0.04 ns of setup (r15 record). Since then builds of one set of stage inputs have matched. A clean-checkout build of 2e1b10b on another 15-core machine gave r21's figures wherever they were compared, and r22's placed database equals that of its study build byte for byte (r22 record). On this round's machine a study build of r22's inputs had r22's global route wirelength (2,901,167 um), r23a's placed and global route databases equal that study's byte for byte and its ECO began at r22's -2.621 ns and 470 lines, and r23e's routed database equals r23c's (r23 record). The note rests on those runs.
-- Each ECO session routes the whole block again, about 12 minutes at 8 threads. r23e's sessions routed incrementally: the first session's route converged in 240 s but left 19 `clk_samp` feeder nets open, which sign-off found (routing and parasitics), and the second session's incremental route stopped with a connectivity error (DRT-0206). Its functional session's routes then stuck at 176 markers, and the ECO rejected that session. r23e's hold at ff (-3.6 ps on 2 endpoints) and port skew (0.568 ns against 0.5 ns) were measured on that tree with its open feeders.
+- Each ECO session routes the whole block again, about 12 minutes at 8 threads. r23e's sessions routed incrementally: the first session's route converged in 240 s but left 19 `clk_samp` feeder nets open, which sign-off found (routing and parasitics), and the second session's incremental route stopped with a connectivity error (DRT-0206). Its functional session's routes then stuck at 176 markers, and the ECO rejected that session. r23e's hold at ff (-3.6 ps on 2 endpoints) and port skew (0.568 ns against 0.5 ns) were measured on that tree with its open feeders. r23f, the ECO at the head of `main` on the same routed database, routed both sessions in 566 and 537 s with 0 markers and no open net, and kept hold at +0.052 ns at ff.
 - Four mutants survive sign-off's mutants check because no legal stimulus shows them at the ports; r03 gives the reason for each. Survivor 15 is caught by the gated clock check (r12), which runs outside sign-off because sign-off's design check rejects a bench that reaches inside the design.
 - With 32 taps the decimator droops 0.95 dB at 2.5 MHz and rejects aliases by 19.6 dB from 7.5 MHz. The setting follows from the planned size.
 - The blind update keeps `w[k] - w[m]` fixed, so a mismatch that needs different coefficients in the two bins of a pair is corrected only in proportion to their power imbalance (the specification's Corrector section).

@@ -6,7 +6,7 @@ r23: closure build with write port bands and the functional ECO session last
 r22 left two rows that it had made worse than r21: functional setup at ss (-0.645 ns against +0.262 ns) and the ``clk_samp`` skew over every sink (1.373 ns against 0.898 ns). Its record traced both to the south strip below column 1, where the NCO's logic stood among the forward bank's write registers and the router detoured short nets, and to the ECO, whose shift session routed the whole block again after the functional session's setup repair. Against r22 the build changes three things:
 
 * Write port bands. Along each SRAM's write port edge a band 90 um deep, starting at the halo, is a soft partial blockage. The global placer blocks half of its sites, so cells there reach half of the placement density.
-* ECO session order and routes. The shift session runs first and the functional session last, so setup is repaired on the wires that the last route leaves. Each session routes the changed nets incrementally and routes the whole block again only when the incremental route leaves markers or stops with a router error. Hold is repaired to 0.2 ns.
+* ECO session order and routes. The shift session runs first and the functional session last, so setup is repaired on the wires that the last route leaves. Each session routes the changed nets incrementally and routes the whole block again only when the incremental route leaves markers or stops with a router error. Hold is repaired to 0.2 ns. The head of ``main`` has since gone back to routes of the whole block and 0.05 ns (r23f below).
 * Antenna repair in the route stage and the ECO allows congestion in its own global route of the diodes' connections (``-allow_congestion``).
 
 Studies and stopped runs
@@ -46,12 +46,12 @@ S1's global route database has 2,901,167 um of wire, as r22's had on another mac
 
 The nets that S1 detours below column 1 are the NCO's: 34,303 um2 of the 43,031 um2 of cells in the south strip west of column 2 drive ``u_nco`` registers within eight stages, and its select nets (``net5770``, ``_28602_``, ``net5935``) are the ones that r22's long-net step buffered. The south strip below columns 2 to 4 and the north strip hold under 10,000 um2 each. With the band the NCO's cells below column 1 fall from 35 to 60% to 10% of the band's area (4,607 um2 in 44,980 um2 on r23's placed database), and the forward operand gate's root net (``clknet_0_clk_samp_u_fft_fwd_u_operand_gate_u_cell_tap3``, 231 um between its pins, 2,346 um of guides in S1) is no longer detoured. The detours move in part to the west strip beside column 1, where the bank's ``addr0``, ``csb0`` and ``web0`` pins face the decimator. At a quarter of the density the displaced logic overflowed the global route. The band was reviewed before it was built (design review, write port band round, B1 to B3).
 
-Four runs from empty build folders stopped before r23:
+Four runs from empty build folders stopped before r23e:
 
 * r23a (3d1eb43, r22's floorplan with the incremental ECO routes) reproduced r22 through the ECO's first extraction (-2.621 ns, 470 slew, capacitance and fanout lines). Its functional session's incremental route converged in 739 s (the whole block had taken 1,708 s in r22), but the incremental route of its first antenna round stopped at 87 markers and fell back to a route of the whole block. It was stopped there to give the machine to r23c.
 * r23b (3e233e4, with the bands) stopped in the route stage: the detailed route converged in 605 s, and the first antenna round's repair stopped in its own global route with ``[ERROR GRT-0232] Routing congestion too high`` after 6 jumpers and 114 diodes. The antenna repair now allows congestion there, and the detailed route after it is judged by its markers.
 * r23c (3a891e1) routed with 0 markers in 968 s. Its ECO began at -0.603 ns and 386 lines, against -2.621 ns and 470 in r22. The functional session then routed incrementally (252 s and one antenna round of 198 s) and gave +0.265 ns at ss with no slew, capacitance or fanout line, but -0.024 ns of hold at ff on scan paths that it had not needed to repair. The shift session's incremental route then stopped after its third pass with ``[ERROR DRT-0206] checkConnectivity error``, which the ECO did not handle, so the build stopped.
-* r23d (1d5b4fb: shift session first, router errors fall back to a route of the whole block, hold to 0.1 ns) was stopped in its route stage once r23c's ECO, run again at the same commit on r23c's routed database (which equals r23d's, as their route inputs are equal), showed the shift session's route moving a repaired scan path from +0.102 to -0.043 ns at ff. Hold is now repaired to 0.2 ns.
+* r23d (1d5b4fb: shift session first, router errors fall back to a route of the whole block, hold to 0.1 ns) was stopped in its route stage once r23c's ECO, run again at the same commit on r23c's routed database (which equals r23d's, as their route inputs are equal), showed the shift session's route moving a repaired scan path from +0.102 to -0.043 ns at ff. r23e repaired hold to 0.2 ns.
 
 Flow
 ----

@@ -85,25 +85,7 @@ In ``shift`` both clock pins carry the one tester clock, and the two clocks are 
 Resets
 ------
 
-Both resets are active low and asynchronous at the pins, and each clock domain synchronizes the release. The effects and the first access after each are given in the interface notes (Pelite-DDC interface, Resets and Register port), and are summarized here.
-
-.. list-table::
-   :header-rows: 1
-
-   * - reset
-     - effect
-     - first access
-   * - ``rst_cfg_n`` alone
-     - The register port drops ``cfg_ack`` and forgets the access in progress. The ``clk_samp`` domain and the registers keep running.
-     - ``cfg_req`` may rise in the first ``clk_cfg`` cycle after ``rst_cfg_n`` rises. It is acknowledged on the ninth edge after the first edge that sees ``rst_cfg_n`` high.
-   * - ``rst_samp_n`` alone
-     - The registers return to their reset values, the coefficient memories are cleared, the frame count restarts and ``out_valid`` falls. A pending request waits without an acknowledge until the domain is out of reset.
-     - ``cfg_req`` may rise in any cycle after ``rst_samp_n`` rises. It is accepted on the first ``clk_cfg`` edge that is at least the third to see ``rst_samp_n`` high. Coefficient access waits until the clear is done.
-   * - both
-     - Everything returns to its reset value.
-     - The request is accepted on the first edge that is at least the fifth to see ``rst_cfg_n`` high and the third to see ``rst_samp_n`` high.
-
-``rst_samp_n`` must be held low for at least four ``clk_cfg`` cycles while ``clk_cfg`` runs and ``rst_cfg_n`` is high, because its assertion reaches the ``clk_samp`` domain only after the register port has seen it. The first output strobe after a ``clk_samp`` reset is raised 5,677 edges after the first edge that samples ``rst_samp_n`` high.
+Both resets are active low and asynchronous at the pins, and each clock domain synchronizes the release. What each reset does, the widths and order that the chip's reset controller must give them, and when the first access after each is accepted are given in the interface notes (Pelite-DDC interface, Register port and Resets).
 
 The timing models carry setup arcs from ``rst_samp_n`` to both clocks and from ``rst_cfg_n`` to ``clk_cfg``, which stand for the recovery checks inside. At the chip the reset pins are asynchronous inputs, as in the block's constraints. In ``shift`` the raw reset pins bypass the synchronizers and are timed as data against the tester clock.
 

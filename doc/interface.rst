@@ -136,9 +136,9 @@ The port is a four-phase request and acknowledge on ``clk_cfg``:
 1. The master raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable.
 2. The block raises ``cfg_ack`` once the access is done. ``cfg_rdata`` is valid while ``cfg_ack`` is high.
 3. The master drops ``cfg_req`` and may change the other inputs.
-4. The block drops ``cfg_ack``. The next request is accepted only after that.
+4. The block drops ``cfg_ack`` on the fourth or fifth ``clk_cfg`` edge after raising it, or on the first edge that sees ``cfg_req`` low if that is later. The next request is accepted only after that.
 
-The access is carried into ``clk_samp``, where all registers live, and the acknowledge is carried back. The block accepts a request on the first ``clk_cfg`` edge that sees ``cfg_req`` and is at least the fifth edge to see ``rst_cfg_n`` high and the third to see ``rst_samp_n`` high. With the coefficient memories free, ``cfg_ack`` rises on the fifth ``clk_cfg`` edge after the accepting edge, or the sixth when a synchronizer resolves late. A COEF_RE read or a COEF_IM write may take longer while the memories are busy, never less. ``cfg_ack`` stays low while either domain is in reset. No register clears on read.
+The access is carried into ``clk_samp``, where all registers live, and the acknowledge is carried back. The block accepts a request on the first ``clk_cfg`` edge that sees ``cfg_req`` and is at least the fifth edge to see ``rst_cfg_n`` high after its last assertion, however short, and the third to see ``rst_samp_n`` high. ``cfg_ack`` rises on the fifth ``clk_cfg`` edge after the accepting edge, or the sixth when a synchronizer resolves late. A COEF_RE read and a COEF_IM write with the staging flag set are acknowledged on the seventh edge, or the eighth when a synchronizer resolves late, and may take longer while the coefficient memories are busy, never less. ``cfg_ack`` stays low while either domain is in reset. No register clears on read.
 
 Register map
 ~~~~~~~~~~~~
@@ -209,7 +209,7 @@ A coefficient is 48 bits, so it takes two data accesses. The halves are joined s
 * A write of COEF_ADDR sets the bin and clears the staging flag.
 * A write of COEF_RE puts the real part into a staging register and sets the staging flag.
 * A write of COEF_IM with the staging flag set writes ``w[k]`` from the staged real part and the written imaginary part, into both memories in one cycle. The flag stays set, so a repeated COEF_IM write stores the same value. Without the flag the write is acknowledged and stores nothing.
-* A read of COEF_RE reads both memories at COEF_ADDR, latches both halves and returns the real part.
+* A read of COEF_RE reads both memories at COEF_ADDR, latches both halves in a register of its own, leaving the staged real part and the staging flag unchanged, and returns the real part.
 * A read of COEF_IM returns the imaginary part latched by the last COEF_RE read, without a memory access.
 
 COEF_ADDR does not advance by itself. A write of COEF_IM with the staging flag set and a read of COEF_RE wait while a corrector pass or a clear owns the coefficient memories, and are acknowledged once done. The longest wait is a pass followed by a clear, about 530 ``clk_samp`` cycles.
@@ -246,10 +246,14 @@ Resets
    * - reset
      - effect
    * - ``rst_cfg_n`` alone
-     - The register port drops ``cfg_ack`` and forgets the access in progress. The ``clk_samp`` domain and every register keep running. An access that was in progress may or may not have been done. Repeating it leaves the same state, because no access depends on a count or clears on read.
+     - The register port drops ``cfg_ack`` and forgets the access in progress. The ``clk_samp`` domain and every register keep running. An access that was in progress may or may not have been done. If it is done, it lands before any access accepted after the release. Repeating it leaves the same state, because no access depends on a count or clears on read.
    * - ``rst_samp_n`` alone
      - Every register returns to its reset value, the coefficient memories are cleared, the frame count restarts, ``out_valid`` falls, and RESET_SEEN is set. The register port first clears ``cfg_ack`` on a ``clk_cfg`` edge, then holds any pending request without an acknowledge until the ``clk_samp`` domain is out of reset, and then carries it out. The staging flag is cleared, so a COEF_IM write that follows stores nothing until COEF_RE is written again.
    * - both
      - everything returns to its reset value
 
-The master may raise ``cfg_req`` in the first ``clk_cfg`` cycle after ``rst_cfg_n`` rises, and in any cycle after ``rst_samp_n`` rises. The access is accepted once both domains are out of reset (see Register port for the edge) and completes as usual. A request raised in the first cycle after ``rst_cfg_n`` rises, with ``rst_samp_n`` high, is acknowledged on the ninth edge after the first edge that sees ``rst_cfg_n`` high. ``rst_samp_n`` must be held low for at least four ``clk_cfg`` cycles while ``rst_cfg_n`` is high, because its assertion reaches the ``clk_samp`` domain only after the register port has seen it.
+The master may raise ``cfg_req`` at any time after ``rst_cfg_n`` rises, also while ``rst_samp_n`` is low. The request is accepted on the edge given under Register port and completes as usual. A request raised in the first cycle after ``rst_cfg_n`` rises, with ``rst_samp_n`` high, is acknowledged on the ninth edge after the first edge that sees ``rst_cfg_n`` high, or the tenth when a synchronizer resolves late, and a COEF_RE read or a COEF_IM write with the staging flag set two edges later.
+
+``rst_samp_n`` must be held low for at least four ``clk_cfg`` cycles while ``rst_cfg_n`` is high, because its assertion reaches the ``clk_samp`` domain only after the register port has seen it. An assertion that begins while ``rst_cfg_n`` is low needs no minimum, and the two resets may be released in either order.
+
+``clk_cfg`` may stop while no access is in progress. While it is stopped, ``rst_samp_n`` acts only together with ``rst_cfg_n``.

@@ -42,7 +42,7 @@ Each clock has its own active-low reset. Only control state is reset: state mach
 * ``rst_samp_n`` is first synchronized into ``clk_cfg``. Once the ``clk_cfg`` side has seen it and cleared its acknowledge path, the internal ``clk_samp`` reset is asserted. When ``rst_cfg_n`` is low as well, the internal reset is asserted at once. The release always goes through a ``reset_sync`` in ``clk_samp``, two edges after ``rst_samp_n`` rises.
 * In ``scan_mode`` both synchronized resets are bypassed by the raw reset pins.
 
-Because the assertion of the ``clk_samp`` reset waits for ``clk_cfg``, ``rst_samp_n`` must stay low for at least four ``clk_cfg`` cycles while ``clk_cfg`` runs and ``rst_cfg_n`` is high.
+Because the assertion of the ``clk_samp`` reset waits for ``clk_cfg`` while ``rst_cfg_n`` is high, ``rst_samp_n`` asserted alone has a minimum width and acts only while ``clk_cfg`` runs (interface notes, Resets).
 
 Notation
 --------
@@ -80,7 +80,7 @@ where I and Q are the signed 12-bit ADC samples. This moves a tone at +b bins to
 Decimator
 ---------
 
-The decimator is a symmetric FIR of ``TAPS`` taps (32, 40, 48 or 56) that keeps every eighth output. The taps ``h[i]`` are 16-bit, with ``h[i] = h[TAPS-1-i]`` and a sum of exactly 65,536. They are written by ``model/taps.py`` (a Kaiser-windowed sinc with a cut-off of 5 MHz and beta 6) into ``rtl/decimator_taps.vh``.
+The decimator is a symmetric FIR of ``TAPS`` taps (32, 40, 48 or 56) that keeps every eighth output. The taps ``h[i]`` are 16-bit, with ``h[i] = h[TAPS-1-i]``. Each tap is a Kaiser-windowed sinc (cut-off 5 MHz, beta 6) scaled to a sum of 65,536 and rounded to the nearest integer, and the two centre taps take the remainder, so the taps sum to exactly 65,536. They are written by ``model/taps.py`` into ``rtl/decimator_taps.vh``.
 
 ``TAPS`` is 32, set from the first synthesis to bring the block nearest its planned size (see Size below). With 32 taps the response is within 0.95 dB up to 2.5 MHz and at least 19.6 dB down from 7.5 MHz, where 48 taps would give 0.19 dB and 33 dB. The demodulator's channel filter has to provide the rest of the alias rejection. Decimated sample m is
 
@@ -546,7 +546,7 @@ The model in ``model/`` writes the testbench's vectors into ``tests/cases/`` and
 Image rejection
 ---------------
 
-``python3 model/image_rejection.py`` runs the bit-exact model with ``TAPS`` = 32 on a modelled frequency-dependent mismatch (M1: Q path against I path with a gain of 1.015, 1 degree of phase, a three-tap response with 0.025 at lag 4 and -0.015 at lag 11, and a skew of 0.05 sample), adapts at STEP 0 for 400 frames and measures the last 32. The figure is the worst tone's wanted power against the power at its mirror bin in the output. The run takes 17 s.
+``python3 model/image_rejection.py`` runs the bit-exact model with ``TAPS`` = 32 on a modelled frequency-dependent mismatch (M1: Q path against I path with a gain of 1.015, 1 degree of phase, a three-tap response with 0.025 at lag 4 and -0.015 at lag 11, and a skew of 0.05 sample), adapts at STEP 0 for 400 frames and measures the last 32. The figure is the worst tone's wanted power against the power at its mirror bin in the output. The skew rows are measured otherwise, because each of the equal tones sits in the other's mirror bin. Their only mismatch is the Q path delayed 0.1 sample. They adapt for the frames and at the STEP given in the table, then hold the coefficients (ADAPT_EN 0) and measure a probe tone at +40 bins, 1,600 LSB, over the last 24 of 32 frames. The run takes 17 s.
 
 .. list-table::
    :header-rows: 1
@@ -588,12 +588,12 @@ Image rejection
      - 34.8
    * - 0.1-sample skew, one-sided tone
      - 20
-     - tone at +40 bins, 1600 LSB
+     - tone at +40 bins, 1600 LSB, 300 frames at STEP 0
      - 45.0
      - 78.8
    * - 0.1-sample skew, equal tones
      - 20
-     - tones at +40 and -40+1/3 bins, 800 LSB each, STEP 4
+     - tones at +40 and -40+1/3 bins, 800 LSB each, 768 frames at STEP 4
      - 45.0
      - 48.0
 

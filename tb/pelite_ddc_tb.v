@@ -14,8 +14,32 @@ module pelite_ddc_tb;
     // LATENCIES
     localparam FIRST_STROBE_EDGE = 5677;     // edge E + 5677 raises out_valid with d[160] of frame 1
     localparam ACK_EDGES = 5;                // accepting clk_cfg edge to the edge that raises cfg_ack
+    localparam COEF_ACK_EDGES = 7;           // the same for a COEF_RE read or a staged COEF_IM write
     localparam CFG_RELEASE_EDGES = 4;        // first edge seeing rst_cfg_n high to the first that can accept
     localparam SAMP_RELEASE_EDGES = 2;       // the same for rst_samp_n
+    localparam SAMP_SETTLE_EDGES = 4;        // rst_samp_n falling to the port clearing its acknowledge path
+
+    // FRAME SCHEDULE
+    // In clk_samp edges after E, the first edge that sees rst_samp_n high
+    localparam PERIOD = 1536;
+    localparam FIRST_SWAP = 1557;
+    localparam FIRST_BOUNDARY = 2;           // edge E + 2 takes sample 0
+    localparam PASS_START = 1135;            // corrector pass, cycles after each swap
+    localparam PASS_END = 1410;
+    localparam CLEAR_CYCLES = 256;
+    localparam CLEAR_END = 2 + CLEAR_CYCLES; // the clear starts as the internal reset ends, by edge E + 2
+    // The pass cycles were measured in one simulation, and a unit may load for six cycles after its
+    // last one while its pipeline drains, so every busy window is widened by 8 cycles at both ends.
+    localparam BUSY_MARGIN = 8;
+    localparam LONGEST_WAIT = PASS_END - PASS_START + 1 + CLEAR_CYCLES + 3 * BUSY_MARGIN;  // a pass, then a clear
+    localparam EDGE_HISTORY = 2048;          // more clk_cfg edges than ACK_LIMIT
+    localparam NCO_HISTORY = 64;
+    localparam EDGE_TALLY = 16;
+    // A synchronizer can resolve late only if its input changes close to its clock edge. The input is
+    // launched by the other clock, so a late acknowledge needs an edge of each clock within a tenth of
+    // a clk_samp cycle during the access.
+    localparam real APERTURE = 0.1;
+    localparam NEVER = 32'h7FFFFFFF;
 
     // OPERATIONS
     localparam OP_END = 0;
@@ -44,6 +68,7 @@ module pelite_ddc_tb;
 
     // REGISTER MAP
     localparam [7:0] ADDR_ID = 8'h00;
+    localparam [7:0] ADDR_NCO = 8'h02;
     localparam [7:0] ADDR_STATUS = 8'h04;
     localparam [7:0] ADDR_FRAME = 8'h05;
     localparam [7:0] ADDR_COEF_ADDR = 8'h08;
@@ -130,6 +155,7 @@ module pelite_ddc_tb;
         begin
             if (!finished) begin
                 finished = 1'b1;
+                coefficient_summary;
                 $display("%0s: %0d of %0d output samples compared in the last stream, %0d mismatches, %0d errors in all",
                          test_name, out_index < out_length ? out_index : out_length, out_length, mismatches, errors);
                 if (errors == 0) begin
@@ -149,6 +175,7 @@ module pelite_ddc_tb;
     integer adc_base = 0;
     integer adc_length = 0;
     integer samp_low_edges = 0;
+    realtime samp_rise_time = 0.0;
 
     function automatic integer sample_now();
         return edge_index - 2;
@@ -156,6 +183,7 @@ module pelite_ddc_tb;
 
     always @(posedge clk_samp) begin
         samp_cycle = samp_cycle + 1;
+        samp_rise_time = $realtime;
         if (watchdog_cycles > 0 && samp_cycle >= watchdog_cycles) begin
             report("watchdog expired");
             finish_run;
@@ -278,9 +306,16 @@ module pelite_ddc_tb;
     integer cfg_release_edge = 0;
     integer samp_release_edge = 0;
     integer request_edge = 0;
+    integer samp_edge_at [0:EDGE_HISTORY-1];
+    reg edge_close [0:EDGE_HISTORY-1];       // a clk_samp edge within APERTURE of the clk_cfg edge
+    realtime samp_offset;
 
     always @(posedge clk_cfg) begin
         cfg_edges = cfg_edges + 1;
+        samp_edge_at[cfg_edges % EDGE_HISTORY] = edge_index;
+        samp_offset = $realtime - samp_rise_time;
+        edge_close[cfg_edges % EDGE_HISTORY] = samp_offset < APERTURE * samp_period
+                                               || samp_offset > (1.0 - APERTURE) * samp_period;
         if (rst_cfg_n && cfg_reset_last)
             cfg_release_edge = cfg_edges;
         if (rst_samp_n && samp_low_cfg_edges > 0)
@@ -310,30 +345,230 @@ module pelite_ddc_tb;
     integer group_first_req = 0;
     reg group_open = 1'b0;
 
-    // A request is accepted once the port has seen both resets released, and a coefficient
-    // access may then wait for a pass or a clear.
-    task automatic expect_latency(input reg write, input reg [7:0] addr);
+    // COEFFICIENT MEMORIES
+    localparam STAGE_CLEAR = 0;
+    localparam STAGE_SET = 1;
+    localparam STAGE_EITHER = 2;
+
+    integer staging = STAGE_CLEAR;           // staging flag as the master knows it
+    integer nco_writes = 0;                  // since the clk_samp reset
+    reg [10:0] nco_bin [0:NCO_HISTORY-1];
+    integer nco_requested [0:NCO_HISTORY-1];
+    integer nco_acknowledged [0:NCO_HISTORY-1];
+    integer bin_unknown_from = NEVER;        // a cut NCO write leaves the bin unknown from this edge on
+    integer carried_until = -1;              // a cut coefficient access may hold the port until this edge
+    integer samp_fall_edge = -1;
+    integer span_cycles = 0;                 // clk_samp cycles from the accepting edge to the latest free ack
+    integer wait_edges = 0;                  // LONGEST_WAIT in clk_cfg edges
+    integer coef_exact = 0;
+    integer coef_bound = 0;
+    integer coef_either = 0;
+    integer coef_alone = 0;
+    integer write_ack_edges = COEF_ACK_EDGES;
+    integer read_edges [0:EDGE_TALLY-1];     // exactly held accesses by their acknowledge edge
+    integer write_edges [0:EDGE_TALLY-1];
+
+    always @(negedge rst_samp_n) begin
+        samp_fall_edge = cfg_edges;
+        staging = STAGE_CLEAR;
+        nco_writes = 0;
+        bin_unknown_from = NEVER;
+        carried_until = -1;
+    end
+
+    // Frame F takes the bin of the last NCO write acknowledged before its boundary. A write still in
+    // flight there, or acknowledged within BUSY_MARGIN of it, may reach frame F or the frame after it.
+    function automatic reg bin_changes(input integer frame);
+        integer side;
+        integer boundary;
+        integer index;
+        integer settled;
+        integer lowest;
+        integer highest;
+        begin
+            lowest = 2048;
+            highest = -1;
+            for (side = frame - 1; side <= frame; side = side + 1) begin
+                boundary = FIRST_BOUNDARY + side * PERIOD;
+                settled = 0;
+                for (index = 0; index < nco_writes; index = index + 1) begin
+                    if (nco_acknowledged[index] < boundary - BUSY_MARGIN) begin
+                        settled = nco_bin[index];
+                    end else if (nco_requested[index] < boundary) begin
+                        lowest = nco_bin[index] < lowest ? nco_bin[index] : lowest;
+                        highest = nco_bin[index] > highest ? nco_bin[index] : highest;
+                    end
+                end
+                lowest = settled < lowest ? settled : lowest;
+                highest = settled > highest ? settled : highest;
+            end
+            return lowest != highest || FIRST_BOUNDARY + frame * PERIOD + BUSY_MARGIN > bin_unknown_from;
+        end
+    endfunction
+
+    // Every swap is taken to start a pass, the discarded frame 0's included, because the schedule does
+    // not say whether that pass runs. The clear of a new bin for frame F comes after the pass of frame
+    // F - 1, which still uses the old coefficients, and before the end of the pass of frame F.
+    function automatic reg memories_busy(input integer first, input integer last);
+        integer swap;
+        integer frame;
+        integer latest;
+        begin
+            if (first <= CLEAR_END + BUSY_MARGIN)
+                return 1'b1;
+
+            latest = (last - FIRST_SWAP - PASS_START + BUSY_MARGIN) / PERIOD + 1;
+            for (frame = latest < 3 ? 1 : latest - 2; frame <= latest; frame = frame + 1)
+                if (last >= FIRST_SWAP + (frame - 1) * PERIOD + PASS_START - BUSY_MARGIN
+                    && first <= FIRST_SWAP + frame * PERIOD + PASS_END + BUSY_MARGIN && bin_changes(frame))
+                    return 1'b1;
+
+            if (last < FIRST_SWAP + PASS_START - BUSY_MARGIN)
+                return 1'b0;
+            swap = (last - FIRST_SWAP - PASS_START + BUSY_MARGIN) / PERIOD;
+            return first <= FIRST_SWAP + swap * PERIOD + PASS_END + BUSY_MARGIN;
+        end
+    endfunction
+
+    function automatic string ordinal(input integer number);
+        if (number % 100 >= 11 && number % 100 <= 13)
+            return $sformatf("%0dth", number);
+        case (number % 10)
+            1: return $sformatf("%0dst", number);
+            2: return $sformatf("%0dnd", number);
+            3: return $sformatf("%0drd", number);
+            default: return $sformatf("%0dth", number);
+        endcase
+    endfunction
+
+    // A request is accepted once the port has seen both resets released. A COEF_RE read and a COEF_IM
+    // write with the staging flag set go through the corrector's access states, two edges more, and wait
+    // while a pass or a clear owns the memories.
+    task automatic expect_latency(input reg write, input reg [7:0] addr, input integer staged);
         integer accepted;
+        integer first;
         integer earliest;
-        reg may_wait;
+        integer latest;
+        integer index;
+        reg coefficient;
+        reg ordinary;
+        reg waits;
+        reg close;
+        string expected;
         begin
             accepted = request_edge;
             if (cfg_release_edge + CFG_RELEASE_EDGES > accepted)
                 accepted = cfg_release_edge + CFG_RELEASE_EDGES;
             if (samp_release_edge + SAMP_RELEASE_EDGES > accepted)
                 accepted = samp_release_edge + SAMP_RELEASE_EDGES;
-            earliest = accepted + ACK_EDGES;
-            may_wait = write ? addr == ADDR_COEF_IM : addr == ADDR_COEF_RE;
-            if (ack_edge < earliest || (ack_edge > earliest + 1 && !may_wait))
-                report($sformatf("cfg_ack for a %0s of %02h on clk_cfg edge %0d, expected %0d%0s (request seen on %0d)",
-                                 write ? "write" : "read", addr, ack_edge, earliest,
-                                 may_wait ? " or later" : " or the next", request_edge));
+            if (accepted > ack_edge)
+                accepted = ack_edge;
+
+            // Held over a reset of the clk_samp domain, the access finds the staging flag cleared
+            if (samp_fall_edge >= req_edge && ack_edge - samp_fall_edge > SAMP_SETTLE_EDGES)
+                staged = STAGE_CLEAR;
+            coefficient = write ? addr == ADDR_COEF_IM && staged != STAGE_CLEAR : addr == ADDR_COEF_RE;
+            ordinary = write ? addr != ADDR_COEF_IM || staged != STAGE_SET : addr != ADDR_COEF_RE;
+            earliest = accepted + (ordinary ? ACK_EDGES : write ? write_ack_edges : COEF_ACK_EDGES);
+            latest = accepted + (coefficient ? COEF_ACK_EDGES : ACK_EDGES) + 1;
+
+            // The span runs from one clk_samp edge before the accepting edge to past the latest free
+            // acknowledge. An access that meets a reset of the clk_samp domain may meet its clear too.
+            first = samp_edge_at[accepted % EDGE_HISTORY] - 1;
+            waits = first <= carried_until
+                    || (coefficient && (samp_fall_edge >= req_edge || memories_busy(first, first + span_cycles)));
+            if (waits)
+                latest = accepted + COEF_ACK_EDGES + 1 + wait_edges;
+
+            // Without a pair of close edges no synchronizer can resolve late or early
+            close = 1'b0;
+            for (index = accepted - 1; index <= ack_edge && index <= accepted + COEF_ACK_EDGES + 1;
+                 index = index + 1)
+                close = close | edge_close[index % EDGE_HISTORY];
+            if (coefficient && !ordinary && !waits && !close) begin
+                earliest = accepted + COEF_ACK_EDGES;
+                latest = earliest;
+            end
+
+            if (coefficient) begin
+                if (waits) begin
+                    coef_bound = coef_bound + 1;
+                end else if (ordinary) begin
+                    coef_either = coef_either + 1;
+                end else begin
+                    coef_exact = coef_exact + 1;
+                    if (!close)
+                        coef_alone = coef_alone + 1;
+                    if (ack_edge - accepted < EDGE_TALLY) begin
+                        if (write)
+                            write_edges[ack_edge - accepted] = write_edges[ack_edge - accepted] + 1;
+                        else
+                            read_edges[ack_edge - accepted] = read_edges[ack_edge - accepted] + 1;
+                    end
+                end
+            end
+
+            if (ack_edge < earliest || ack_edge > latest) begin
+                expected = ordinal(earliest - accepted);
+                if (latest > earliest)
+                    expected = $sformatf("%0s %0s %0s", expected, latest == earliest + 1 ? "or" : "to",
+                                         ordinal(latest - accepted));
+                report($sformatf("cfg_ack for a %0s of %02h on the %0s clk_cfg edge after the accepting edge %0d, expected the %0s (request seen on %0d)",
+                                 write ? "write" : "read", addr, ordinal(ack_edge - accepted), accepted, expected,
+                                 request_edge));
+            end
+        end
+    endtask
+
+    // An access that a reset cuts, or that is acknowledged just as rst_samp_n falls, may or may not
+    // have taken effect, so the staging flag and the bin may be either value after it.
+    task automatic note_access(input reg write, input reg [7:0] addr, input reg [31:0] data, input reg aborted,
+                               input integer staged, input integer request_index);
+        reg uncertain;
+        reg across_reset;
+        begin
+            across_reset = samp_fall_edge >= req_edge;
+            uncertain = aborted || (across_reset && ack_edge - samp_fall_edge <= SAMP_SETTLE_EDGES);
+            if (write && addr == ADDR_COEF_RE)
+                staging = uncertain && staging != STAGE_SET ? STAGE_EITHER : STAGE_SET;
+            if (write && addr == ADDR_COEF_ADDR)
+                staging = uncertain && staging != STAGE_CLEAR ? STAGE_EITHER : STAGE_CLEAR;
+            if (write && addr == ADDR_NCO) begin
+                if (uncertain || nco_writes == NCO_HISTORY) begin
+                    if (bin_unknown_from > (across_reset ? 0 : request_index))
+                        bin_unknown_from = across_reset ? 0 : request_index;
+                end else begin
+                    nco_bin[nco_writes] = data[23:13];
+                    nco_requested[nco_writes] = across_reset ? -1 : request_index;
+                    nco_acknowledged[nco_writes] = edge_index;
+                    nco_writes = nco_writes + 1;
+                end
+            end
+
+            // The clk_samp side carries on with a cut coefficient access, and the next request waits for it
+            if (aborted && (write ? addr == ADDR_COEF_IM && staged != STAGE_CLEAR : addr == ADDR_COEF_RE))
+                carried_until = edge_index + (memories_busy(request_index - 1, edge_index + span_cycles) ?
+                                              LONGEST_WAIT : span_cycles);
+        end
+    endtask
+
+    // A run with coefficient accesses must hold some of them to the exact figure
+    task automatic coefficient_summary;
+        begin
+            $display("%0s: %0d coefficient accesses held to the exact latency, %0d of them to the %0s clk_cfg edge alone (COEF_RE reads %0d and %0d on the 7th and 8th edge, staged COEF_IM writes %0d, %0d and %0d on the 6th, 7th and 8th), %0d to the longest wait of %0d edges, %0d with the staging flag unknown",
+                     test_name, coef_exact, coef_alone, ordinal(COEF_ACK_EDGES), read_edges[7], read_edges[8],
+                     write_edges[6], write_edges[7], write_edges[8], coef_bound, COEF_ACK_EDGES + 1 + wait_edges,
+                     coef_either);
+            if (coef_exact == 0 && coef_bound + coef_either > 0)
+                report("no coefficient access was held to the exact latency");
         end
     endtask
 
     task automatic access(input reg write, input reg [7:0] addr, input reg [31:0] data,
                           output reg [31:0] rdata, output reg aborted);
         integer waited;
+        integer staged;
+        integer request_index;
         reg done;
         begin
             rdata = 32'd0;
@@ -347,6 +582,8 @@ module pelite_ddc_tb;
             cfg_wdata = data;
             req_sample = sample_now();
             req_edge = cfg_edges;
+            request_index = edge_index;
+            staged = staging;
             if (!group_open) begin
                 group_first_req = req_sample;
                 group_open = 1'b1;
@@ -363,7 +600,7 @@ module pelite_ddc_tb;
                     ack_edge = cfg_edges;
                     cfg_req = 1'b0;
                     done = 1'b1;
-                    expect_latency(write, addr);
+                    expect_latency(write, addr, staged);
                 end else begin
                     waited = waited + 1;
                     if (waited > ACK_LIMIT) begin
@@ -373,6 +610,7 @@ module pelite_ddc_tb;
                     end
                 end
             end
+            note_access(write, addr, data, aborted, staged, request_index);
             waited = 0;
             while (done && cfg_ack !== 1'b0 && rst_cfg_n && !finished) begin
                 @(negedge clk_cfg);
@@ -623,6 +861,7 @@ module pelite_ddc_tb;
     integer frame_low;
     integer frame_high;
     integer polls;
+    integer tally;
     reg [31:0] seen;
 
     task automatic fetch;
@@ -643,6 +882,17 @@ module pelite_ddc_tb;
         $display("%0s: gated clocks are checked only when gated_clock_tb runs this testbench, on the RTL", test_name);
         // Slightly off twice the sample period, so the port clock walks across every sample phase
         cfg_period = 2.008 * samp_period;
+        // One cycle more for the rounding and one for the phase of the two clocks
+        span_cycles = $rtoi((COEF_ACK_EDGES + 2) * cfg_period / samp_period) + 2;
+        wait_edges = $rtoi(LONGEST_WAIT * samp_period / cfg_period) + 2;
+        // A staged write takes three clk_samp cycles more than an ordinary access and a read four. Six
+        // clk_samp cycles are shorter than three clk_cfg cycles here, so the write may come an edge early.
+        if (6.0 * samp_period < 3.0 * cfg_period)
+            write_ack_edges = COEF_ACK_EDGES - 1;
+        for (tally = 0; tally < EDGE_TALLY; tally = tally + 1) begin
+            read_edges[tally] = 0;
+            write_edges[tally] = 0;
+        end
         fork
             forever #(samp_period / 2.0) clk_samp = ~clk_samp;
             begin

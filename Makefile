@@ -277,7 +277,7 @@ test-checks: $(CELL_LIST) $(PLACE_DB)
 
 # CONTINUOUS INTEGRATION
 CI_STEPS := model generated function gated-clock test-gated-clock place early check-floorplan test-checks audit scan-shift \
-	reset-xcheck test-scan-shift test-reset-xcheck
+	reset-xcheck test-scan-shift test-reset-xcheck test-bench-latency
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_LOGS := $(BUILD)/ci/logs
 
@@ -286,11 +286,11 @@ CI_LOGS := $(BUILD)/ci/logs
 # with its own log. The benches read tests/cases, which the generated step
 # writes again, so the lanes start once the first steps are done. The placed
 # lanes start when the place step has passed, and their steps fail unrun if
-# it has not. Placement takes 4 threads, the functional run 8 and the gated
-# clock check 3. On the placed database the early run takes 4, OpenROAD 4 and
-# each simulation one.
+# it has not. Placement takes 4 threads, the functional run 8, and the gated
+# clock check and the latency cases 3 each. On the placed database the early
+# run takes 4, OpenROAD 4 and each simulation one.
 CI_FIRST := model generated
-CI_LANES := function gated-clock,test-gated-clock,test-reset-xcheck
+CI_LANES := function gated-clock,test-gated-clock,test-reset-xcheck,test-bench-latency
 CI_PLACED_LANES := early check-floorplan,test-checks reset-xcheck scan-shift,test-scan-shift audit
 CI_FUNCTION_JOBS := 8
 CI_EARLY_JOBS := 4
@@ -367,6 +367,7 @@ ci-test-scan-shift: test-scan-shift
 ci-test-reset-xcheck: test-reset-xcheck
 ci-gated-clock: gated-clock
 ci-test-gated-clock: test-gated-clock
+ci-test-bench-latency: test-bench-latency
 
 clean:
 	rm -rf $(BUILD)/cells $(BUILD)/kit $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/groute $(BUILD)/route \
@@ -387,7 +388,7 @@ CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads 2
 RTL_FOLDERS := $(sort $(patsubst %/,%,$(dir $(RTL_FILES))) $(RTL_INCLUDES))
 
 .PHONY: scan-shift reset-xcheck reset-xcheck-rtl reset-xcheck-netlist clock-report gated-clock
-.PHONY: test-scan-shift test-reset-xcheck test-clock-report test-gated-clock
+.PHONY: test-scan-shift test-reset-xcheck test-clock-report test-gated-clock test-bench-latency
 
 scan-shift:
 	@mkdir -p $(CHECKS)
@@ -464,6 +465,48 @@ test-gated-clock:
 		fi; \
 		grep -q 'gated clock of' $(CHECK_CASES)/$$name/check.txt || { cat $(CHECK_CASES)/$$name/check.txt; exit 1; }; \
 		echo "$$case: $$(grep -m1 'gated clock of' $(CHECK_CASES)/$$name/check.txt)"; \
+	done
+
+# A coefficient acknowledge one clk_samp cycle late, and the bench's old figure
+# of five or six clk_cfg edges for coefficient accesses, must each fail the
+# register port's latency check. The registers run holds the most coefficient
+# accesses to the exact figure.
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
+BENCH_FILES := $(call design,["bench"]["files"])
+BENCH_FOLDERS := $(sort $(patsubst %/,%,$(dir $(BENCH_FILES))))
+SAMP_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
+SIM_MODELS := $(PDK_LIBS)/sky130_fd_sc_hd/verilog/primitives.v $(PDK_LIBS)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+SRAM_MODEL := $(PDK_LIBS)/sky130_sram_macros/verilog/$(SRAM).v
+LATENCY_RUN := +test=registers
+# The model is compiled without optimization, which halves the C++ build for a run of a few seconds.
+VERILATE_BENCH := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	-Wno-MODDUP -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -j 3 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+
+test-bench-latency:
+	@mkdir -p $(CHECK_CASES)
+	sed 's/parameter *VERBOSE *= *1/parameter VERBOSE = 0/' $(SRAM_MODEL) > $(CHECK_CASES)/$(SRAM).v
+	grep -q 'parameter VERBOSE = 0' $(CHECK_CASES)/$(SRAM).v
+	for case in tests/cases/bench_latency_*.sed; do \
+		name=$$(basename $$case .sed); \
+		rm -rf $(CHECK_CASES)/$$name; \
+		mkdir -p $(CHECK_CASES)/$$name; \
+		cp -r $(RTL_FOLDERS) $(BENCH_FOLDERS) $(CHECK_CASES)/$$name/; \
+		sed -i -f $$case $(addprefix $(CHECK_CASES)/$$name/,$(RTL_FILES) $(BENCH_FILES)); \
+		changed=0; \
+		for file in $(RTL_FILES) $(BENCH_FILES); do cmp -s $$file $(CHECK_CASES)/$$name/$$file || changed=1; done; \
+		if [ $$changed = 0 ]; then echo "$$case: changes nothing"; exit 1; fi; \
+		$(VERILATE_BENCH) --Mdir $(CHECK_CASES)/$$name/obj --top-module $(BENCH_TOP) -o bench \
+			$(addprefix -I$(CHECK_CASES)/$$name/,$(RTL_INCLUDES)) $(addprefix $(CHECK_CASES)/$$name/,$(BENCH_FILES) $(RTL_FILES)) \
+			$(CHECK_CASES)/$(SRAM).v $(SIM_MODELS) > $(CHECK_CASES)/$$name/build.log 2>&1 || \
+			{ tail -20 $(CHECK_CASES)/$$name/build.log; echo "$$case: the bench did not build"; exit 1; }; \
+		$(CHECK_CASES)/$$name/obj/bench $(LATENCY_RUN) +period_ns=$(SAMP_PERIOD_NS) > $(CHECK_CASES)/$$name/check.txt 2>&1; \
+		if ! grep -q '^BENCH FAIL$$' $(CHECK_CASES)/$$name/check.txt; then \
+			tail -5 $(CHECK_CASES)/$$name/check.txt; echo "$$case: no BENCH FAIL from the bench"; exit 1; \
+		fi; \
+		grep -q 'cfg_ack for a .* clk_cfg edge after the accepting edge' $(CHECK_CASES)/$$name/check.txt || \
+			{ cat $(CHECK_CASES)/$$name/check.txt; exit 1; }; \
+		echo "$$case: $$(grep -m1 'cfg_ack for a' $(CHECK_CASES)/$$name/check.txt)"; \
+		grep 'coefficient accesses held' $(CHECK_CASES)/$$name/check.txt; \
 	done
 
 # The placed database has no clock tree, which the report must refuse. A

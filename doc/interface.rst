@@ -138,7 +138,7 @@ The port is a four-phase request and acknowledge on ``clk_cfg``:
 3. The master drops ``cfg_req`` and may change the other inputs.
 4. The block drops ``cfg_ack`` on the fourth or fifth ``clk_cfg`` edge after raising it, or on the first edge that sees ``cfg_req`` low if that is later. The next request is accepted only after that.
 
-The access is carried into ``clk_samp``, where all registers live, and the acknowledge is carried back. The block accepts a request on the first ``clk_cfg`` edge that sees ``cfg_req`` and is at least the fifth edge to see ``rst_cfg_n`` high after its last assertion, however short, and the third to see ``rst_samp_n`` high. ``cfg_ack`` rises on the fifth ``clk_cfg`` edge after the accepting edge, or the sixth when a synchronizer resolves late. A COEF_RE read and a COEF_IM write with the staging flag set are acknowledged on the seventh edge, or the eighth when a synchronizer resolves late, and may take longer while the coefficient memories are busy, never less. ``cfg_ack`` stays low while either domain is in reset. No register clears on read.
+The access is carried into ``clk_samp``, where all registers live, and the acknowledge is carried back. The block accepts a request on the first ``clk_cfg`` edge that sees ``cfg_req`` and is at least the fifth edge to see ``rst_cfg_n`` high after its last assertion, however short, and the third to see ``rst_samp_n`` high. ``cfg_ack`` rises on the fifth ``clk_cfg`` edge after the accepting edge, or the sixth when a synchronizer resolves late. A COEF_RE read and a COEF_IM write with the staging flag set pass through the corrector, which adds four ``clk_samp`` cycles to a read and three to a write. They are acknowledged on the seventh edge, or the eighth when a synchronizer resolves late. A staged write can also come on the sixth edge when a ``clk_samp`` edge falls just after the accepting edge and ``clk_samp`` runs faster than twice ``clk_cfg``. Both may take longer while the coefficient memories are busy, never less. ``cfg_ack`` stays low while either domain is in reset. No register clears on read.
 
 Register map
 ~~~~~~~~~~~~
@@ -252,7 +252,7 @@ Resets
    * - both
      - everything returns to its reset value
 
-The master may raise ``cfg_req`` at any time after ``rst_cfg_n`` rises, also while ``rst_samp_n`` is low. The request is accepted on the edge given under Register port and completes as usual. A request raised in the first cycle after ``rst_cfg_n`` rises, with ``rst_samp_n`` high, is acknowledged on the ninth edge after the first edge that sees ``rst_cfg_n`` high, or the tenth when a synchronizer resolves late, and a COEF_RE read or a COEF_IM write with the staging flag set two edges later.
+The master may raise ``cfg_req`` at any time after ``rst_cfg_n`` rises, also while ``rst_samp_n`` is low. The request is accepted on the edge given under Register port and completes as usual. A request raised in the first cycle after ``rst_cfg_n`` rises, with ``rst_samp_n`` high, is accepted on the fifth edge that sees ``rst_cfg_n`` high. Apart from the two coefficient accesses under Register port, it is therefore acknowledged on the ninth edge after the first edge that sees ``rst_cfg_n`` high, or the tenth when a synchronizer resolves late.
 
 ``rst_samp_n`` must be held low for at least four ``clk_cfg`` cycles while ``rst_cfg_n`` is high, because its assertion reaches the ``clk_samp`` domain only after the register port has seen it. An assertion that begins while ``rst_cfg_n`` is low needs no minimum, and the two resets may be released in either order.
 

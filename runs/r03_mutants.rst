@@ -12,7 +12,7 @@ r03: mutants and the tests that answered them
     survivor 106 (control): rtl/frame_sequencer.v:95: u_sequencer.active_good stuck at 1
     survivor 107 (control): rtl/corrector.v:191: u_corrector.pass_start inverted as the condition of 'end else if (pass_start) begin', in the logic of u_corrector.negate_step
 
-The bench then got two exact checks: the first output strobe must come on edge E + 5,677 after each reset, and every register access must be acknowledged on the fifth ``clk_cfg`` edge after the accepting edge (sixth when a synchronizer resolves late), with the accepting edge defined after each reset. Mutant 16 moves the release of the ``clk_cfg`` side one edge early, and mutant 28 delays the inverse engine until the first strobe comes at E + 5,847, so both are now caught. The rerun gave 29 of 30 and 17 of 20.
+The bench then got two exact checks: the first output strobe must come on edge E + 5,677 after each reset, and every register access other than a COEF_RE read or a COEF_IM write must be acknowledged on the fifth ``clk_cfg`` edge after the accepting edge (sixth when a synchronizer resolves late), with the accepting edge defined after each reset. A COEF_RE read and every COEF_IM write were held only to no earlier than the fifth edge, with the hang time-out of 1,200 ``clk_cfg`` cycles as their one upper bound, because they may wait for a corrector pass or a clear. That bench therefore did not see that these two accesses take two edges more than the other registers with the memories free, nor would it have seen a wait of several passes. The r24 record gives the check that replaced it. Mutant 16 moves the release of the ``clk_cfg`` side one edge early, and mutant 28 delays the inverse engine until the first strobe comes at E + 5,847, so both are now caught. The rerun gave 29 of 30 and 17 of 20.
 
 Four survivors remain, and a side-by-side simulation of the design and each mutant over six seeds of random legal traffic, register accesses and resets changed no port:
 

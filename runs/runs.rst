@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below was made with ``make`` from the committed scripts, at 4 OpenROAD threads (8 for detailed routing), except r05, r07, r11, r13 and r16 and the studies in the r17, r21, r22 and r23 records, which ran on scratch copies, and r10, whose GDS rule was run by hand on r09's final results. r12 ran only the RTL checks. Setup slack is at ss_100C_1v60 with 5% derates (10% on the SRAMs) and 375 ps of uncertainty, with ideal clocks before the tree and propagated clocks after it. Hold is judged only after the tree.
+Every run below was made with ``make`` from the committed scripts, at 4 OpenROAD threads (8 for detailed routing), except r05, r07, r11, r13 and r16 and the studies in the r17, r21, r22 and r23 records, which ran on scratch copies, and r10, whose GDS rule was run by hand on r09's final results. r12 and r24 ran only the RTL checks. Setup slack is at ss_100C_1v60 with 5% derates (10% on the SRAMs) and 375 ps of uncertainty, with ideal clocks before the tree and propagated clocks after it. Hold is judged only after the tree.
 
 .. list-table::
    :header-rows: 1
@@ -250,5 +250,14 @@ Every run below was made with ``make`` from the committed scripts, at 4 OpenROAD
      - 0
      - router 0, antenna 0, drc 0, lvs clean
      - 0 slew pins; 86 clock pins over 150 ps; port skew met; ``clk_samp`` 3.243 to 4.199 ns over all sinks (skew 0.956, kit's max RC)
+   * - r24
+     - ``TAPS`` = 32, RTL only, cdb307e
+     - bench, mutants, coverage, gated clock check, latency check's bad inputs
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 82 coefficient accesses held to the free latency, 20 to the longest wait; both bad inputs fail
 
-Records: r01 (first synthesis and the choice of ``TAPS``), r02 (placement on the designed floorplan), r03 (mutants and the tests that answered them), r04 (first clock tree and routing pass), r05 (designed clock trunk, first attempt), r06 (logic checks on the clock-tree netlist), r07 (spread placement and the first converged detailed route), r08 (designed clock trunk in the flow), r09 (first routed GDS and the whole sign-off run), r10 (NPC gaps merged in the GDS stage), r11 (third clock tree attempt: slew and routed balance), r12 (gated clock check), r13 (ECO stage trials), r14 (closure build, functional ECO session), r15 (release build and release 1.0), r16 (clock pin slew: cause and tree trials), r17 and r18 (region feeders as trees and clock gate copies), r19 (closure build with the feeder trees), r21 (closure build with banded scan chains and counted feeder runs, with r20 and the studies beside it), r22 (closure build with the reorder SRAM in the south-east slot, feeders by zone and the ECO's long-net step, with the floorplan and tree studies before it), r23 (closure build r23e with the write port bands and the functional ECO session last, the band studies, the stopped runs r23a to r23d, and r23f, the whole-block ECO on r23e's routed database).
+Records: r01 (first synthesis and the choice of ``TAPS``), r02 (placement on the designed floorplan), r03 (mutants and the tests that answered them), r04 (first clock tree and routing pass), r05 (designed clock trunk, first attempt), r06 (logic checks on the clock-tree netlist), r07 (spread placement and the first converged detailed route), r08 (designed clock trunk in the flow), r09 (first routed GDS and the whole sign-off run), r10 (NPC gaps merged in the GDS stage), r11 (third clock tree attempt: slew and routed balance), r12 (gated clock check), r13 (ECO stage trials), r14 (closure build, functional ECO session), r15 (release build and release 1.0), r16 (clock pin slew: cause and tree trials), r17 and r18 (region feeders as trees and clock gate copies), r19 (closure build with the feeder trees), r21 (closure build with banded scan chains and counted feeder runs, with r20 and the studies beside it), r22 (closure build with the reorder SRAM in the south-east slot, feeders by zone and the ECO's long-net step, with the floorplan and tree studies before it), r23 (closure build r23e with the write port bands and the functional ECO session last, the band studies, the stopped runs r23a to r23d, and r23f, the whole-block ECO on r23e's routed database), r24 (register port latency of coefficient accesses in the testbench).

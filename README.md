@@ -62,7 +62,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the model's tests, checks that the generated tables and test vectors equal what their generators write, runs `signoff run signoff/pelite_ddc.toml --only lock,design,bench,mutants,coverage`, the gated clock check on every bench run and its bad input, the flow through placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, the floorplan and scan rule check, the cell-list audit, the scan shift simulation through all eight chains, the four-state reset check on the RTL and the placed netlist, and the checks on bad inputs, among them the testbench's register port latency check on a late coefficient acknowledge and on the old latency figure (r24). The steps run side by side in lanes (the Makefile's CI lanes): the functional run and the RTL checks alongside synthesis and placement, and the checks on the placed database alongside each other once placement has passed. Each step writes its own log in `build/ci/logs/`, the logs are printed in step order at the end, and CI ends with a line of the form `N passed, N failed`, failing if any step failed. `.ci/run` with an empty HOME passed 14 of 14 in 223 s at commit 0ed1acb, with no other run on the machine; at 7335414 it had taken 656 s beside the r22 build.
+It runs the model's tests, checks that the generated tables and test vectors equal what their generators write, runs `signoff run signoff/pelite_ddc.toml --only lock,design,bench,mutants,coverage`, the gated clock check on every bench run and its bad input, the flow through placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, the floorplan and scan rule check, the cell-list audit, the scan shift simulation through all eight chains, the four-state reset check on the RTL and the placed netlist, and the checks on bad inputs, among them the testbench's register port latency check on a late coefficient acknowledge and on the old latency figure (r24). The steps run side by side in lanes (the Makefile's CI lanes): the functional run and the RTL checks alongside synthesis and placement, and the checks on the placed database alongside each other once placement has passed. Each step writes its own log in `build/ci/logs/`, the logs are printed in step order at the end, and CI ends with a line of the form `N passed, N failed`, failing if any step failed. `.ci/run` with an empty HOME passed 15 of 15 in 511 s at commit 6611658, with no other run on the machine. Synthesis took 90 s and placement 218 s of it. At 0ed1acb, on a machine where synthesis took 35 s, 14 of 14 had passed in 223 s.
 
 `make signoff` builds every stage from synthesis to the GDS, the ECO stage with both sessions included, writes the hand-off views and reads each one back, runs the whole sign-off and then the project's own checks (cell-list audit of every netlist, scan shift, four-state reset run, gated clock check, clock insertion and skew, floorplan check). It took about 3 h 55 min in r21 on 15 cores, 3 h 3 min of it up to the views. In r23e the stages up to the views took 1 h 29 min on this round's machine, with other runs beside it (the run records give each stage). It writes the run's figures to `runs/signoff.csv`.
 
